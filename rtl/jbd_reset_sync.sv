@@ -1,0 +1,21 @@
+// Reset synchronizer
+
+module jbd_reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic reset
+);
+
+  // Both edges of the reset follow a clock edge, so the logic behind it sees an
+  // ordinary timed path and never a reset that arrives inside its setup window.
+  logic [2:0] stage;
+
+  always_ff @(posedge clk) begin
+    stage <= {stage[1:0], rst_n};
+  end
+
+  // bypass for scan
+  assign reset = test_mode ? ~rst_n : ~stage[2];
+
+endmodule
