@@ -1,0 +1,174 @@
+=========================
+logbook-jbd design review
+=========================
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it and recomputing its budgets. A second review of the
+revised plan found R12 to R16. Every fix below is part of *logbook-jbd
+specification*. The testbench runs are named as the testbench names them, and
+a case stays pending until its run or check passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 26 20 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - Two glyphs on one row share a page word. The second glyph's read of the
+       word goes out before the first glyph's write of it is accepted, so the
+       second write restores the old word and erases part of the first glyph.
+       A glyph wider than one segment does the same to itself.
+     - serious
+     - A read of a word whose read-modify-write is in flight waits until that
+       write is accepted, or the update merges into the pending write.
+     - text_arith and text_huffman with glyphs sharing words and glyphs wider
+       than a segment, backpressure with long read latency and
+       pm_rdata_valid held low
+     - pending
+   * - R2
+     - Template 0 at width 5 forms the address of a row's first pixel from
+       row-above pixels that are decided only one and two cycles earlier. An
+       AT pixel at (127,-1) fails at widths 128 to 130, and refinement template
+       0 at width 4. The contexts are wrong and no error is raised.
+     - serious
+     - Bubbles at the end of each row keep every row-above pixel at least four
+       slots old, with the count given for each template and AT position.
+     - dictionary with symbol widths 1 to 8, generic with A1 at (127,-1) and
+       width 129, both against the model
+     - pending
+   * - R3
+     - rst_core_n pulses with 16 reads outstanding. The fabric, which is not
+       reset, returns the old data after the release, and the page engine
+       pairs it with new reads and overruns its read-data space.
+     - serious
+     - After the release the engine discards read data for 256 cycles and
+       issues no read, which covers 16 reads and the fabric's 200-cycle
+       latency.
+     - resets, with a core reset while the memory model still returns reads,
+       then a region checked against the model
+     - pending
+   * - R4
+     - The installed fakeram models OR each write into the word. March C-
+       then reads 1 after its w0 pass, context clearing and MPS switches never
+       land, and a reused line buffer keeps the old line.
+     - serious
+     - The project's own overwrite model of each macro is named as the
+       macro's model for sign-off.
+     - bist on the RTL and on the netlists (gatesim), generic with
+       back-to-back regions that rely on clearing
+     - pending
+   * - R5
+     - Template 0 with an AT pixel at (0,-8), legal in T.88, needs nine rows
+       in a six-buffer ring, and the page cannot give rows back once they are
+       combined. Refinement with the default GRAT pixels already uses all six.
+     - serious
+     - Generic AT pixels above row y-5 (0x02) and GRAT pixels outside their
+       rows (0x03) are refused at START without taking stream data.
+     - errors, one region for each refused position
+     - pending
+   * - R6
+     - A 10-point lowercase alphabet at 1200 dpi needs about 2,500 store words
+       against 1,024.
+     - serious
+     - The capacity is a stated limit on accepted streams, and a symbol that
+       does not fit stops the dictionary with 0x10 and leaves the store
+       consistent.
+     - errors, with a dictionary one symbol over capacity
+     - pending
+   * - R7
+     - A glyph row at x = 1000 covers page words 7 and 8. The port carries one
+       read and one write a cycle, so segments run at about half the planned
+       rate.
+     - serious
+     - The idle line buffers cache the last page word of each row during a
+       text region, and a neighbouring glyph reads one new word per segment.
+     - text_huffman, printing ``FIGURE segment_cycles``
+     - pending
+   * - R8
+     - The plan gave 391 ps inside the block for the page port, leaving out
+       the 33 ps setup uncertainty.
+     - serious
+     - 358 ps from the mean clock arrival, with the port registers clocked
+       within the sign-off allowance of that mean.
+     - sign-off timing at SS in func and bist, with the port-register arrival
+       check
+     - pending
+   * - R9
+     - The plan put power straps on M5 and M6, inside the signal layers.
+     - serious
+     - A mesh on M8 and M9 reaches the cell rails and macro pins through via
+       stacks, with no straps on M3 to M7.
+     - layer check in CI, sign-off routing, grid and IR drop
+     - pending
+   * - R10
+     - Template 2 with A1 at (-3,0) was given a bubble for every pixel, so a
+       line took 28,800 cycles against 16,000.
+     - serious
+     - A current-row AT pixel at x-1 to x-3 takes that pixel's late-select
+       slot, and a repeated bit leaves the late path.
+     - workload, with a full-width template 2 line with A1 at (-3,0)
+     - pending
+   * - R11
+     - The collar's BIST register and multiplexer give 43 ps at FF against
+       63 ps of macro hold and uncertainty on about 2,050 inputs, and repair
+       could pad the functional side.
+     - minor
+     - Hold padding goes on the BIST branch ahead of the multiplexer and is
+       counted in the cell estimate.
+     - sign-off hold at FF in bist and func, functional address setup at SS
+     - pending
+   * - R12
+     - With template 0, TPGDON and A1 at (-1,0), the A1 bit repeats x-1 and
+       was dropped from the address. The SLTP context 0x9B25 and the pixel
+       context 0x9B35 then share one state, and rows are wrongly predicted
+       without an error. TPGRON has the same fault.
+     - serious
+     - The address bit is kept. It is 0 for pixels, and for SLTP it is the
+       XOR of the constant's AT bit and its repeated-pixel bit.
+     - generic with template 0, TPGDON and A1 at (-1,0), refinement with
+       TPGRON and GRAT1 at (-1,0), both against the model
+     - pending
+   * - R13
+     - An asynchronous reset assertion reaches synchronous-reset flops
+       without timing, so some take reset a cycle before others, and in that
+       cycle the page engine writes a wrong word to the page.
+     - serious
+     - Reset synchronizers without asynchronous clear in both domains, and
+       the reset net timed as an ordinary path.
+     - resets, with each reset alone in mid-traffic and an access in the first
+       cycle after, sign-off timing on the reset net, four-state simulation
+     - pending
+   * - R14
+     - Code-stream data left after a core reset or an error is decoded as the
+       start of the next region.
+     - serious
+     - cs_tlast ends a region's data, the block discards through it when a
+       region ends or fails, and firmware issues STREAM_FLUSH after a core
+       reset.
+     - resets, with a core reset in mid-packet, STREAM_FLUSH and a region,
+       errors, with a good region after a failed one
+     - pending
+   * - R15
+     - With the bank pair taken from row y-1 alone, template 0 with row y-1
+       blank and rows y-2 and y in noise keeps one pair, and write-backs cannot
+       drain. The line takes about 17,750 cycles, past the 1,600 spare.
+     - serious
+     - The pair selection, with p-4 hashed in, the buffer depth and a
+       worst-case stall bound are specified, and the line joins the workload.
+     - workload, with that line in ``FIGURE line_cycles``
+     - pending
+   * - R16
+     - The strip cache saved the second read of a straddling segment but not
+       the second write, so segments still took two cycles, and the last word
+       of each row stayed in the cache and never reached the page.
+     - serious
+     - A write-back cache keeps the right-hand word modified, writes it on
+       replacement and flushes every modified entry before done.
+     - text_arith and text_huffman, with rows ending inside a word and the
+       page compared with the model, and ``FIGURE segment_cycles``
+     - pending
