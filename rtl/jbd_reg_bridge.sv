@@ -27,4 +27,149 @@ module jbd_reg_bridge (
   input  logic irq_error_level
 );
 
+  // clk_reg side
+  logic request;
+  logic request_write;
+  logic [11:0] request_addr;
+  logic [31:0] request_wdata;
+  logic acknowledge_reg;
+  logic request_accept;
+
+  // clk_core side
+  logic request_core;
+  logic request_capture;
+  logic acknowledge;
+  logic request_dropped;
+  logic [31:0] response_rdata;
+
+  // interrupts, clk_reg
+  logic irq_done_reg;
+  logic irq_error_reg;
+
+  // synchronize the acknowledge level
+  jbd_sync u_acknowledge_sync (
+    .clk(clk_reg),
+    .d(acknowledge),
+    .q(acknowledge_reg)
+  );
+
+  // accept a transfer once both levels are low
+  assign request_accept = reg_req & ~reg_reset & ~request & ~acknowledge_reg & ~reg_ack;
+
+  // raise and drop the request level
+  always_ff @(posedge clk_reg) begin
+    if (reg_reset) begin
+      request <= 1'b0;
+    end else if (request_accept) begin
+      request <= 1'b1;
+    end else if (acknowledge_reg) begin
+      request <= 1'b0;
+    end
+  end
+
+  // Hold the transfer without a reset. The core can still be capturing these
+  // bits when a clk_reg reset drops the request, and a cleared address would
+  // turn that capture into an access that the host never asked for.
+  always_ff @(posedge clk_reg) begin
+    if (request_accept) begin
+      request_write <= reg_write;
+      request_addr <= reg_addr;
+      request_wdata <= reg_wdata;
+    end
+  end
+
+  // complete the transfer
+  always_ff @(posedge clk_reg) begin
+    if (reg_reset) begin
+      reg_ack <= 1'b0;
+      reg_rdata <= '0;
+    end else begin
+      reg_ack <= request & acknowledge_reg;
+      if (request & acknowledge_reg) begin
+        reg_rdata <= response_rdata;
+      end
+    end
+  end
+
+  // synchronize the request level
+  jbd_sync u_request_sync (
+    .clk(clk_core),
+    .d(request),
+    .q(request_core)
+  );
+
+  // capture the held transfer and run one access
+  assign request_capture = ~csr_req & ~acknowledge & request_core;
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      csr_req <= 1'b0;
+    end else if (request_capture) begin
+      csr_req <= 1'b1;
+    end else if (csr_ack) begin
+      csr_req <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (request_capture) begin
+      csr_write <= request_write;
+      csr_addr <= request_addr;
+      csr_wdata <= request_wdata;
+    end
+  end
+
+  // Note a request that drops during the access. Only a clk_reg reset does
+  // that, and the host can raise its next request before a slow access ends,
+  // so the old access must finish without an acknowledge.
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      request_dropped <= 1'b0;
+    end else if (~csr_req) begin
+      request_dropped <= 1'b0;
+    end else if (~request_core) begin
+      request_dropped <= 1'b1;
+    end
+  end
+
+  // answer and hold the read data until the request drops
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      acknowledge <= 1'b0;
+    end else if (csr_req & csr_ack) begin
+      acknowledge <= request_core & ~request_dropped;
+    end else if (~request_core) begin
+      acknowledge <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (csr_req & csr_ack) begin
+      response_rdata <= csr_rdata;
+    end
+  end
+
+  // interrupt levels
+  jbd_sync u_irq_done_sync (
+    .clk(clk_reg),
+    .d(irq_done_level),
+    .q(irq_done_reg)
+  );
+
+  jbd_sync u_irq_error_sync (
+    .clk(clk_reg),
+    .d(irq_error_level),
+    .q(irq_error_reg)
+  );
+
+  always_ff @(posedge clk_reg) begin
+    if (reg_reset) begin
+      irq_done <= 1'b0;
+      irq_error <= 1'b0;
+    end else begin
+      irq_done <= irq_done_reg;
+      irq_error <= irq_error_reg;
+    end
+  end
+
 endmodule
