@@ -65,4 +65,152 @@ module jbd_page_path
   input  logic [5:0][63:0] line_rdata
 );
 
+  // page engine
+  logic text_ready;
+  logic [27:0] region_base;
+  logic update_valid;
+  logic update_ready;
+  logic [27:0] update_addr;
+  logic [127:0] update_data;
+  logic [6:0] update_low;
+  logic [7:0] update_high;
+  logic [2:0] update_op;
+  logic composition_done;
+  logic [5:0] fetch_line_ce;
+  logic [5:0] fetch_line_we;
+  logic [7:0] fetch_line_addr;
+  logic [63:0] fetch_line_wdata;
+  logic [5:0] page_line_grant;
+
+  jbd_page_engine u_page_engine (
+    .clk(clk),
+    .reset(reset),
+    .params(params),
+    .page_start(page_start),
+    .region_abort(region_abort),
+    .page_idle(page_idle),
+    .pm_rreq_valid(pm_rreq_valid),
+    .pm_rreq_ready(pm_rreq_ready),
+    .pm_rreq_addr(pm_rreq_addr),
+    .pm_rdata_valid(pm_rdata_valid),
+    .pm_rdata_ready(pm_rdata_ready),
+    .pm_rdata(pm_rdata),
+    .pm_wr_valid(pm_wr_valid),
+    .pm_wr_ready(pm_wr_ready),
+    .pm_wr_addr(pm_wr_addr),
+    .pm_wr_data(pm_wr_data),
+    .row_valid(row_valid),
+    .row_ready(row_ready),
+    .row_pixels(row_pixels),
+    .row_x(row_x),
+    .row_y(row_y),
+    .row_last(row_last),
+    .row_final(row_final),
+    .reference_valid(reference_valid),
+    .reference_ready(reference_ready),
+    .reference_row(reference_row),
+    .reference_buffer(reference_buffer),
+    .reference_done(reference_done),
+    .line_ce(fetch_line_ce),
+    .line_we(fetch_line_we),
+    .line_addr(fetch_line_addr),
+    .line_wdata(fetch_line_wdata),
+    .line_grant(page_line_grant),
+    .text_ready(text_ready),
+    .region_base(region_base),
+    .update_valid(update_valid),
+    .update_ready(update_ready),
+    .update_addr(update_addr),
+    .update_data(update_data),
+    .update_low(update_low),
+    .update_high(update_high),
+    .update_op(update_op),
+    .composition_done(composition_done)
+  );
+
+  // gate the compositor clock outside text regions
+  logic compositor_active;
+  logic compositor_clock;
+
+  jbd_clock_gate u_compositor_clock_gate (
+    .clk(clk),
+    .enable(reset | page_start | region_abort | compositor_active),
+    .test_mode(test_mode),
+    .gated_clk(compositor_clock)
+  );
+
+  // compositor
+  logic [5:0] cache_ce;
+  logic [5:0] cache_we;
+  logic [5:0][7:0] cache_addr;
+  logic [5:0][63:0] cache_wdata;
+  logic [5:0][63:0] page_line_rdata;
+
+  jbd_compositor u_compositor (
+    .clk(compositor_clock),
+    .reset(reset),
+    .params(params),
+    .page_start(page_start),
+    .region_abort(region_abort),
+    .text_ready(text_ready),
+    .region_base(region_base),
+    .update_valid(update_valid),
+    .update_ready(update_ready),
+    .update_addr(update_addr),
+    .update_data(update_data),
+    .update_low(update_low),
+    .update_high(update_high),
+    .update_op(update_op),
+    .composition_done(composition_done),
+    .active(compositor_active),
+    .seg_valid(seg_valid),
+    .seg_ready(seg_ready),
+    .seg_pixels(seg_pixels),
+    .seg_count(seg_count),
+    .seg_x(seg_x),
+    .seg_y(seg_y),
+    .seg_final(seg_final),
+    .cache_ce(cache_ce),
+    .cache_we(cache_we),
+    .cache_addr(cache_addr),
+    .cache_wdata(cache_wdata),
+    .cache_rdata(page_line_rdata)
+  );
+
+  // share the page side of the line buffers
+  // The strip cache runs only in text regions and reference fetches only in
+  // refinement regions, so the two never drive a buffer in the same cycle.
+  logic [5:0] page_line_ce;
+  logic [5:0] page_line_we;
+  logic [5:0][7:0] page_line_addr;
+  logic [5:0][63:0] page_line_wdata;
+
+  always_comb begin
+    for (int i = 0; i < 6; i++) begin
+      page_line_ce[i] = cache_ce[i] | fetch_line_ce[i];
+      page_line_we[i] = cache_ce[i] ? cache_we[i] : fetch_line_we[i];
+      page_line_addr[i] = cache_ce[i] ? cache_addr[i] : fetch_line_addr;
+      page_line_wdata[i] = cache_ce[i] ? cache_wdata[i] : fetch_line_wdata;
+    end
+  end
+
+  jbd_line_buffers u_line_buffers (
+    .decoder_line_ce(decoder_line_ce),
+    .decoder_line_we(decoder_line_we),
+    .decoder_line_addr(decoder_line_addr),
+    .decoder_line_wdata(decoder_line_wdata),
+    .decoder_line_rdata(decoder_line_rdata),
+    .page_line_ce(page_line_ce),
+    .page_line_we(page_line_we),
+    .page_line_addr(page_line_addr),
+    .page_line_wdata(page_line_wdata),
+    .page_line_grant(page_line_grant),
+    .page_line_rdata(page_line_rdata),
+    .line_ce(line_ce),
+    .line_we(line_we),
+    .line_addr(line_addr),
+    .line_wdata(line_wdata),
+    .line_rdata(line_rdata)
+  );
+
 endmodule

@@ -1,0 +1,52 @@
+// Port skid buffer
+
+module jbd_skid_buffer #(
+  parameter int WIDTH = 8
+) (
+  input  logic clk,
+  input  logic reset,
+
+  // internal side
+  input  logic in_valid,
+  output logic in_ready,
+  input  logic [WIDTH-1:0] in_data,
+
+  // port side
+  output logic out_valid,
+  input  logic out_ready,
+  output logic [WIDTH-1:0] out_data
+);
+
+  logic skid_valid;
+  logic [WIDTH-1:0] skid_data;
+  logic output_free;
+
+  // The port ready only enables these registers, so it sees two gates and a
+  // buffer tree inside the block.
+  assign output_free = out_ready | ~out_valid;
+  assign in_ready = ~skid_valid;
+
+  // move data forward
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (output_free) begin
+      out_valid <= skid_valid | in_valid;
+      skid_valid <= 1'b0;
+    end else if (in_valid & ~skid_valid) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  // hold data
+  always_ff @(posedge clk) begin
+    if (output_free) begin
+      out_data <= skid_valid ? skid_data : in_data;
+    end
+    if (~output_free & in_valid & ~skid_valid) begin
+      skid_data <= in_data;
+    end
+  end
+
+endmodule
