@@ -75,4 +75,405 @@ module jbd_decision_path
   output logic bitmap_done
 );
 
+  // region kind
+  logic clear_busy;
+  logic integer_busy;
+  logic generic_region;
+  logic bitmap_mode;
+  logic generic_start;
+  logic [15:0] generic_width;
+  logic [15:0] generic_height;
+  logic generic_prediction;
+  logic generic_busy;
+  logic generic_done;
+
+  assign generic_region = (params.region_type == REGION_GENERIC);
+  assign bitmap_req_ready = !generic_busy && !bitmap_mode && !integer_busy && !clear_busy
+    && (params.region_type == REGION_DICTIONARY);
+  assign generic_start = (decision_start && generic_region) || (bitmap_req_valid && bitmap_req_ready);
+  assign generic_width = decision_start ? params.width : {5'd0, bitmap_width};
+  assign generic_height = decision_start ? params.height : {5'd0, bitmap_height};
+  assign generic_prediction = decision_start && params.typical_prediction;
+
+  always_ff @(posedge clk) begin
+    if (reset || region_abort) begin
+      bitmap_mode <= 1'b0;
+    end else if (bitmap_req_valid && bitmap_req_ready) begin
+      bitmap_mode <= 1'b1;
+    end else if (generic_done) begin
+      bitmap_mode <= 1'b0;
+    end
+  end
+
+  // store and decoder signals
+  logic issue_valid;
+  logic issue_ready;
+  logic issue_aux;
+  logic issue_pixel;
+  logic [1:0] issue_pair;
+  logic [10:0] issue_word;
+  logic issue_fixed_late;
+  logic [2:0] issue_late;
+  logic [13:0] issue_aux_address;
+  logic issue_predicted;
+  logic issue_value;
+  logic slot_decided;
+  logic slot_decision;
+  logic decoder_valid;
+  logic freeze;
+  logic read_valid;
+  logic select_valid;
+  logic decide_valid;
+  logic decide_pixel;
+  logic decide_aux;
+  logic [1:0] late_select;
+  logic late_decide;
+  logic decide_late;
+  logic select_load;
+  logic [6:0] candidate0_state;
+  logic [6:0] candidate1_state;
+  logic [1:0] candidate_last_match;
+  logic [1:0] candidate_current_match;
+  logic decoder_stall;
+  logic decided;
+  logic decision;
+  logic [6:0] decided_state;
+  logic state_changed;
+
+  // generic issue
+  logic generic_line_done;
+  logic [5:0] generic_line_ce;
+  logic [5:0] generic_line_we;
+  logic [5:0][7:0] generic_line_addr;
+  logic [5:0][63:0] generic_line_wdata;
+  logic generic_row_valid;
+  logic [63:0] generic_row_pixels;
+  logic [15:0] generic_row_x;
+  logic [15:0] generic_row_y;
+  logic generic_row_last;
+  logic generic_row_final;
+  logic [5:0] refine_line_ce;
+  logic [5:0] refine_line_we;
+  logic [5:0][7:0] refine_line_addr;
+  logic [5:0][63:0] refine_line_wdata;
+  logic refine_row_valid;
+  logic [63:0] refine_row_pixels;
+  logic [15:0] refine_row_x;
+  logic [15:0] refine_row_y;
+  logic refine_row_last;
+  logic refine_row_final;
+  logic generic_issue_valid;
+  logic generic_issue_pixel;
+  logic [1:0] generic_issue_pair;
+  logic [10:0] generic_issue_word;
+  logic generic_issue_fixed_late;
+  logic [2:0] generic_issue_late;
+
+  // integer issue
+  logic integer_issue_valid;
+  logic [13:0] integer_issue_address;
+  logic arithmetic_region;
+
+  // refinement issue
+  logic refine_region;
+  logic refine_busy;
+  logic refine_done;
+  logic refine_line_done;
+  logic refine_issue_valid;
+  logic refine_issue_predicted;
+  logic refine_issue_value;
+  logic [1:0] refine_issue_pair;
+  logic [10:0] refine_issue_word;
+  logic refine_issue_fixed_late;
+  logic [2:0] refine_issue_late;
+  logic [1:0] refine_late_select;
+  logic refine_late_decide;
+  logic [1:0] generic_late_select;
+  logic generic_late_decide;
+
+  // share the store between the formers, one at a time
+  always_comb begin
+    issue_valid = generic_issue_valid || integer_issue_valid || refine_issue_valid;
+    issue_aux = integer_busy;
+    issue_pixel = generic_issue_pixel;
+    issue_predicted = 1'b0;
+    issue_value = 1'b0;
+    issue_pair = generic_issue_pair;
+    issue_word = generic_issue_word;
+    issue_fixed_late = generic_issue_fixed_late;
+    issue_late = generic_issue_late;
+    late_select = generic_late_select;
+    late_decide = generic_late_decide;
+    if (integer_busy) begin
+      issue_pixel = 1'b0;
+      issue_fixed_late = 1'b1;
+      issue_late = 3'd0;
+    end else if (refine_region) begin
+      issue_pixel = !refine_issue_fixed_late;
+      issue_predicted = refine_issue_predicted;
+      issue_value = refine_issue_value;
+      issue_pair = refine_issue_pair;
+      issue_word = refine_issue_word;
+      issue_fixed_late = refine_issue_fixed_late;
+      issue_late = refine_issue_late;
+      late_select = refine_late_select;
+      late_decide = refine_late_decide;
+    end
+  end
+
+  assign issue_aux_address = integer_issue_address;
+  assign arithmetic_region = generic_region || refine_region || !params.huffman;
+  assign refine_region = (params.region_type == REGION_REFINEMENT);
+
+  jbd_context_store u_context_store (
+    .clk(clk),
+    .reset(reset),
+    .clear_start(decision_start),
+    .abort(region_abort),
+    .clear_busy(clear_busy),
+    .issue_valid(issue_valid),
+    .issue_ready(issue_ready),
+    .issue_aux(issue_aux),
+    .issue_pixel(issue_pixel),
+    .issue_predicted(issue_predicted),
+    .issue_value(issue_value),
+    .issue_pair(issue_pair),
+    .issue_word(issue_word),
+    .issue_fixed_late(issue_fixed_late),
+    .issue_late(issue_late),
+    .issue_aux_address(issue_aux_address),
+    .freeze(freeze),
+    .read_valid(read_valid),
+    .select_valid(select_valid),
+    .decide_valid(decide_valid),
+    .decide_pixel(decide_pixel),
+    .decide_aux(decide_aux),
+    .late_select(late_select),
+    .late_decide(late_decide),
+    .decide_late(decide_late),
+    .slot_decided(slot_decided),
+    .slot_decision(slot_decision),
+    .select_load(select_load),
+    .candidate0_state(candidate0_state),
+    .candidate1_state(candidate1_state),
+    .candidate_last_match(candidate_last_match),
+    .candidate_current_match(candidate_current_match),
+    .decoder_valid(decoder_valid),
+    .decoder_stall(decoder_stall),
+    .decided(decided),
+    .decision(decision),
+    .decided_state(decided_state),
+    .state_changed(state_changed),
+    .ctx_ce(ctx_ce),
+    .ctx_we(ctx_we),
+    .ctx_addr(ctx_addr),
+    .ctx_wdata(ctx_wdata),
+    .ctx_rdata(ctx_rdata),
+    .aux_ce(aux_ce),
+    .aux_we(aux_we),
+    .aux_addr(aux_addr),
+    .aux_wdata(aux_wdata),
+    .aux_rdata(aux_rdata)
+  );
+
+  jbd_mq_decoder u_mq_decoder (
+    .clk(clk),
+    .reset(reset || region_abort),
+    .start(decision_start && arithmetic_region),
+    .stop(decision_done),
+    .byte_valid(byte_valid),
+    .byte_data(byte_data),
+    .byte_last(byte_last),
+    .byte_take(byte_take),
+    .select_load(select_load),
+    .candidate0_state(candidate0_state),
+    .candidate1_state(candidate1_state),
+    .candidate_last_match(candidate_last_match),
+    .candidate_current_match(candidate_current_match),
+    .decide_valid(decoder_valid),
+    .decide_late(decide_late),
+    .stall(decoder_stall),
+    .decided(decided),
+    .decision(decision),
+    .decided_state(decided_state),
+    .state_changed(state_changed)
+  );
+
+  // gate each former while it has no work
+  logic generic_clock;
+  logic refine_clock;
+  logic integer_clock;
+  logic generic_enable;
+  logic refine_enable;
+  logic integer_enable;
+
+  assign generic_enable = reset || region_abort || generic_start || generic_busy || generic_done;
+  assign refine_enable = reset || region_abort || decision_start || refine_busy || refine_done;
+  assign integer_enable = reset || region_abort || int_req_valid || integer_busy || int_res_valid;
+
+  jbd_clock_gate u_generic_gate (
+    .clk(clk),
+    .enable(generic_enable),
+    .test_mode(test_mode),
+    .gated_clk(generic_clock)
+  );
+
+  jbd_clock_gate u_refine_gate (
+    .clk(clk),
+    .enable(refine_enable),
+    .test_mode(test_mode),
+    .gated_clk(refine_clock)
+  );
+
+  jbd_clock_gate u_integer_gate (
+    .clk(clk),
+    .enable(integer_enable),
+    .test_mode(test_mode),
+    .gated_clk(integer_clock)
+  );
+
+  jbd_generic_context u_generic_context (
+    .clk(generic_clock),
+    .reset(reset),
+    .params(params),
+    .start(generic_start),
+    .width(generic_width),
+    .height(generic_height),
+    .typical_prediction(generic_prediction),
+    .abort(region_abort),
+    .busy(generic_busy),
+    .done(generic_done),
+    .line_done(generic_line_done),
+    .issue_valid(generic_issue_valid),
+    .issue_ready(issue_ready),
+    .issue_pixel(generic_issue_pixel),
+    .issue_pair(generic_issue_pair),
+    .issue_word(generic_issue_word),
+    .issue_fixed_late(generic_issue_fixed_late),
+    .issue_late(generic_issue_late),
+    .freeze(freeze),
+    .late_select(generic_late_select),
+    .late_decide(generic_late_decide),
+    .decided(slot_decided),
+    .decided_pixel(decide_pixel),
+    .decision(slot_decision),
+    .line_ce(generic_line_ce),
+    .line_we(generic_line_we),
+    .line_addr(generic_line_addr),
+    .line_wdata(generic_line_wdata),
+    .line_rdata(line_rdata),
+    .row_valid(generic_row_valid),
+    .row_ready(row_ready),
+    .row_pixels(generic_row_pixels),
+    .row_x(generic_row_x),
+    .row_y(generic_row_y),
+    .row_last(generic_row_last),
+    .row_final(generic_row_final)
+  );
+
+  jbd_refine_context u_refine_context (
+    .clk(refine_clock),
+    .reset(reset),
+    .params(params),
+    .start(decision_start && refine_region),
+    .abort(region_abort),
+    .busy(refine_busy),
+    .done(refine_done),
+    .line_done(refine_line_done),
+    .issue_valid(refine_issue_valid),
+    .issue_ready(issue_ready),
+    .issue_predicted(refine_issue_predicted),
+    .issue_value(refine_issue_value),
+    .issue_pair(refine_issue_pair),
+    .issue_word(refine_issue_word),
+    .issue_fixed_late(refine_issue_fixed_late),
+    .issue_late(refine_issue_late),
+    .read_valid(read_valid),
+    .select_valid(select_valid),
+    .decide_valid(decide_valid),
+    .late_select(refine_late_select),
+    .late_decide(refine_late_decide),
+    .decided(slot_decided),
+    .decided_pixel(decide_pixel),
+    .decision(slot_decision),
+    .reference_valid(reference_valid),
+    .reference_ready(reference_ready),
+    .reference_row(reference_row),
+    .reference_buffer(reference_buffer),
+    .reference_done(reference_done),
+    .line_ce(refine_line_ce),
+    .line_we(refine_line_we),
+    .line_addr(refine_line_addr),
+    .line_wdata(refine_line_wdata),
+    .line_rdata(line_rdata),
+    .row_valid(refine_row_valid),
+    .row_ready(row_ready),
+    .row_pixels(refine_row_pixels),
+    .row_x(refine_row_x),
+    .row_y(refine_row_y),
+    .row_last(refine_row_last),
+    .row_final(refine_row_final)
+  );
+
+  // rows and line buffers of the active former
+  always_comb begin
+    if (refine_busy) begin
+      line_ce = refine_line_ce;
+      line_we = refine_line_we;
+      line_addr = refine_line_addr;
+      line_wdata = refine_line_wdata;
+      row_valid = refine_row_valid;
+      row_pixels = refine_row_pixels;
+      row_x = refine_row_x;
+      row_y = refine_row_y;
+      row_last = refine_row_last;
+      row_final = refine_row_final;
+    end else begin
+      line_ce = generic_line_ce;
+      line_we = generic_line_we;
+      line_addr = generic_line_addr;
+      line_wdata = generic_line_wdata;
+      row_valid = generic_row_valid;
+      row_pixels = generic_row_pixels;
+      row_x = generic_row_x;
+      row_y = generic_row_y;
+      row_last = generic_row_last;
+      row_final = generic_row_final;
+    end
+  end
+
+  assign line_done = generic_line_done || refine_line_done;
+
+
+  // integer procedures
+  logic integer_request_ready;
+
+  assign int_req_ready = integer_request_ready && !generic_busy && !clear_busy;
+
+  jbd_integer_decoder u_integer_decoder (
+    .clk(integer_clock),
+    .reset(reset),
+    .abort(region_abort),
+    .symbol_code_length(params.symbol_code_length),
+    .request_valid(int_req_valid && int_req_ready),
+    .request_ready(integer_request_ready),
+    .request_procedure(int_req_proc),
+    .result_valid(int_res_valid),
+    .result_value(int_res_value),
+    .result_oob(int_res_oob),
+    .issue_valid(integer_issue_valid),
+    .issue_ready(issue_ready),
+    .issue_address(integer_issue_address),
+    .decided(slot_decided),
+    .decided_aux(decide_aux),
+    .decision(slot_decision),
+    .busy(integer_busy)
+  );
+
+  // completion
+  assign decision_done = (generic_done && !bitmap_mode) || refine_done;
+  assign bitmap_done = generic_done && bitmap_mode;
+  assign decision_error = 1'b0;
+  assign decision_error_code = ERR_NONE;
+
 endmodule

@@ -1,0 +1,500 @@
+// Context store
+
+module jbd_context_store (
+  input  logic clk,
+  input  logic reset,
+
+  // clearing
+  input  logic clear_start,
+  input  logic abort,
+  output logic clear_busy,
+
+  // slot issue
+  input  logic issue_valid,
+  output logic issue_ready,
+  input  logic issue_aux,
+  input  logic issue_pixel,
+  input  logic issue_predicted,
+  input  logic issue_value,
+  input  logic [1:0] issue_pair,
+  input  logic [10:0] issue_word,
+  input  logic issue_fixed_late,
+  input  logic [2:0] issue_late,
+  input  logic [13:0] issue_aux_address,
+
+  // stage status
+  output logic freeze,
+  output logic read_valid,
+  output logic select_valid,
+  output logic decide_valid,
+  output logic decide_pixel,
+  output logic decide_aux,
+  input  logic [1:0] late_select,
+  input  logic late_decide,
+  output logic decide_late,
+  output logic slot_decided,
+  output logic slot_decision,
+
+  // arithmetic decoder
+  output logic select_load,
+  output logic [6:0] candidate0_state,
+  output logic [6:0] candidate1_state,
+  output logic [1:0] candidate_last_match,
+  output logic [1:0] candidate_current_match,
+  output logic decoder_valid,
+  input  logic decoder_stall,
+  input  logic decided,
+  input  logic decision,
+  input  logic [6:0] decided_state,
+  input  logic state_changed,
+
+  // context banks
+  output logic [7:0] ctx_ce,
+  output logic [7:0] ctx_we,
+  output logic [7:0][10:0] ctx_addr,
+  output logic [7:0][38:0] ctx_wdata,
+  input  logic [7:0][38:0] ctx_rdata,
+  output logic [3:0] aux_ce,
+  output logic [3:0] aux_we,
+  output logic [3:0][7:0] aux_addr,
+  output logic [3:0][127:0] aux_wdata,
+  input  logic [3:0][127:0] aux_rdata
+);
+
+  // Twelve entries keep five free for the slots that can still allocate
+  // after an issue (read, select, decide, update and the new slot).
+  localparam int ENTRIES = 12;
+  localparam int ISSUE_LIMIT = ENTRIES - 5;
+
+  // read, select and decide stages
+  logic r_valid;
+  logic r_aux;
+  logic r_pixel;
+  logic r_predicted;
+  logic r_value;
+  logic [1:0] r_pair;
+  logic [10:0] r_word;
+  logic r_fixed_late;
+  logic [2:0] r_late;
+  logic [13:0] r_aux_address;
+
+  logic s_valid;
+  logic s_aux;
+  logic s_pixel;
+  logic s_predicted;
+  logic s_value;
+  logic [1:0] s_pair;
+  logic [10:0] s_word;
+  logic s_fixed_late;
+  logic [2:0] s_late;
+  logic [13:0] s_aux_address;
+
+  logic d_valid;
+  logic d_aux;
+  logic d_pixel;
+  logic d_predicted;
+  logic d_value;
+  logic [1:0] d_pair;
+  logic [10:0] d_word;
+  logic d_fixed_late;
+  logic [2:0] d_late;
+  logic [13:0] d_aux_address;
+  logic [27:0] d_context_word;
+  logic [127:0] d_aux_word;
+
+  // select-stage results
+  logic [1:0] select_late;
+  logic [27:0] select_word;
+  logic [127:0] select_aux_word;
+
+  // write-back buffer
+  logic [ENTRIES-1:0] entry_valid;
+  logic [1:0] entry_fresh [ENTRIES];
+  logic [2:0] entry_bank [ENTRIES];
+  logic [10:0] entry_word [ENTRIES];
+  logic [27:0] entry_data [ENTRIES];
+  logic [4:0] entry_count;
+
+  // pending update
+  logic update_valid;
+  logic update_aux;
+  logic [2:0] update_bank;
+  logic [10:0] update_word;
+  logic [1:0] update_slot;
+  logic [6:0] update_state;
+  logic [27:0] update_context_word;
+  logic [1:0] update_aux_bank;
+  logic [7:0] update_aux_word_address;
+  logic [127:0] update_aux_word;
+
+  // clearing
+  logic [10:0] clear_address;
+
+  // last decided context
+  logic last_valid;
+  logic [15:0] last_context;
+
+  // hold every stage while the decision stalls
+  assign decoder_valid = d_valid && !d_predicted;
+  assign freeze = decoder_valid && decoder_stall;
+  assign slot_decided = d_valid && !freeze;
+  assign slot_decision = d_predicted ? d_value : decision;
+  assign select_load = !freeze;
+
+  // count buffer entries
+  always_comb begin
+    entry_count = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      entry_count = entry_count + {4'd0, entry_valid[e]};
+    end
+  end
+
+  assign issue_ready = !freeze && !clear_busy && (entry_count <= 5'(ISSUE_LIMIT));
+
+  // advance the stages
+  always_ff @(posedge clk) begin
+    if (reset || clear_start || abort) begin
+      r_valid <= 1'b0;
+      s_valid <= 1'b0;
+      d_valid <= 1'b0;
+    end else if (!freeze) begin
+      r_valid <= issue_valid && issue_ready;
+      s_valid <= r_valid;
+      d_valid <= s_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!freeze) begin
+      r_aux <= issue_aux;
+      r_pixel <= issue_pixel;
+      r_predicted <= issue_predicted;
+      r_value <= issue_value;
+      r_pair <= issue_pair;
+      r_word <= issue_word;
+      r_fixed_late <= issue_fixed_late;
+      r_late <= issue_late;
+      r_aux_address <= issue_aux_address;
+      s_aux <= r_aux;
+      s_pixel <= r_pixel;
+      s_predicted <= r_predicted;
+      s_value <= r_value;
+      s_pair <= r_pair;
+      s_word <= r_word;
+      s_fixed_late <= r_fixed_late;
+      s_late <= r_late;
+      s_aux_address <= r_aux_address;
+      d_aux <= s_aux;
+      d_pixel <= s_pixel;
+      d_predicted <= s_predicted;
+      d_value <= s_value;
+      d_pair <= s_pair;
+      d_word <= s_word;
+      d_fixed_late <= s_fixed_late;
+      d_late <= {select_late, s_late[0]};
+      d_aux_address <= s_aux_address;
+      d_context_word <= select_word;
+      d_aux_word <= select_aux_word;
+    end
+  end
+
+  assign read_valid = r_valid;
+  assign select_valid = s_valid;
+  assign decide_valid = d_valid;
+  assign decide_pixel = d_pixel;
+  assign decide_aux = d_aux;
+  assign decide_late = d_fixed_late ? d_late[0] : late_decide;
+
+  // choose the read: the select stage repeats its read while frozen
+  logic read_now;
+  logic read_aux;
+  logic [1:0] read_pair;
+  logic [10:0] read_word;
+  logic [9:0] read_aux_address;
+  logic [7:0] read_banks;
+
+  always_comb begin
+    if (freeze) begin
+      read_now = s_valid;
+      read_aux = s_aux;
+      read_pair = s_pair;
+      read_word = s_word;
+      read_aux_address = s_aux_address[13:4];
+    end else begin
+      read_now = r_valid;
+      read_aux = r_aux;
+      read_pair = r_pair;
+      read_word = r_word;
+      read_aux_address = r_aux_address[13:4];
+    end
+    read_banks = '0;
+    if (read_now && !read_aux) begin
+      read_banks[{read_pair, 1'b0}] = 1'b1;
+      read_banks[{read_pair, 1'b1}] = 1'b1;
+    end
+  end
+
+  // drain up to two entries a cycle, one into an even bank and one into an odd bank
+  logic [ENTRIES-1:0] drainable;
+  logic [1:0] drain_valid;
+  logic [3:0] drain_entry [2];
+  logic [2:0] drain_bank [2];
+  logic [ENTRIES-1:0] drained;
+
+  // Choose drains against the read stage's pair, which comes from registers. A stall
+  // moves the read to the select stage's pair, and a drain into that pair is then dropped.
+  logic [7:0] planned_banks;
+  logic [1:0] drain_granted;
+
+  always_comb begin
+    planned_banks = '0;
+    if (r_valid && !r_aux) begin
+      planned_banks[{r_pair, 1'b0}] = 1'b1;
+      planned_banks[{r_pair, 1'b1}] = 1'b1;
+    end
+    for (int e = 0; e < ENTRIES; e++) begin
+      drainable[e] = entry_valid[e] && (entry_fresh[e] == 2'd0) && !planned_banks[entry_bank[e]] && !clear_busy;
+    end
+    drain_valid = '0;
+    drain_entry[0] = '0;
+    drain_entry[1] = '0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (drainable[e] && !entry_bank[e][0]) begin
+        drain_valid[0] = 1'b1;
+        drain_entry[0] = 4'(e);
+      end
+      if (drainable[e] && entry_bank[e][0]) begin
+        drain_valid[1] = 1'b1;
+        drain_entry[1] = 4'(e);
+      end
+    end
+    drain_bank[0] = entry_bank[drain_entry[0]];
+    drain_bank[1] = entry_bank[drain_entry[1]];
+    drained = '0;
+    for (int k = 0; k < 2; k++) begin
+      drain_granted[k] = drain_valid[k] && !read_banks[drain_bank[k]];
+      if (drain_granted[k]) begin
+        drained[drain_entry[k]] = 1'b1;
+      end
+    end
+  end
+
+  // drive the context banks
+  logic [10:0] drain_word [2];
+  logic [27:0] drain_data [2];
+
+  assign drain_word[0] = entry_word[drain_entry[0]];
+  assign drain_word[1] = entry_word[drain_entry[1]];
+  assign drain_data[0] = entry_data[drain_entry[0]];
+  assign drain_data[1] = entry_data[drain_entry[1]];
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      logic second;
+      second = drain_granted[1] && (drain_bank[1] == 3'(b));
+      ctx_ce[b] = clear_busy || read_banks[b] || (drain_granted[0] && drain_bank[0] == 3'(b)) || second;
+      ctx_we[b] = clear_busy || !read_banks[b];
+      if (read_banks[b]) begin
+        ctx_addr[b] = read_word;
+      end else if (clear_busy) begin
+        ctx_addr[b] = clear_address;
+      end else if (second) begin
+        ctx_addr[b] = drain_word[1];
+      end else begin
+        ctx_addr[b] = drain_word[0];
+      end
+      ctx_wdata[b] = (clear_busy || second) ? {11'd0, drain_data[1] & {28{!clear_busy}}} : {11'd0, drain_data[0]};
+    end
+  end
+
+  // drive the auxiliary banks: writes come straight from the update register
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      aux_ce[b] = 1'b0;
+      aux_we[b] = 1'b0;
+      aux_addr[b] = read_aux_address[7:0];
+      aux_wdata[b] = clear_busy ? 128'd0 : update_aux_word;
+      if (clear_busy) begin
+        aux_ce[b] = (clear_address[10:8] == 3'd0);
+        aux_we[b] = 1'b1;
+        aux_addr[b] = clear_address[7:0];
+      end else if (update_valid && update_aux && (update_aux_bank == 2'(b))) begin
+        aux_ce[b] = 1'b1;
+        aux_we[b] = 1'b1;
+        aux_addr[b] = update_aux_word_address;
+      end else if (read_now && read_aux && (read_aux_address[9:8] == 2'(b))) begin
+        aux_ce[b] = 1'b1;
+      end
+    end
+  end
+
+  // correct the read words from the buffer
+  logic [27:0] corrected [2];
+
+  for (genvar h = 0; h < 2; h++) begin : g_correct
+    logic [2:0] bank;
+    logic hit;
+    logic [27:0] hit_data;
+
+    assign bank = {s_pair, 1'(h)};
+
+    always_comb begin
+      hit = 1'b0;
+      hit_data = '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (entry_valid[e] && (entry_bank[e] == bank) && (entry_word[e] == s_word)) begin
+          hit = 1'b1;
+          hit_data = hit_data | entry_data[e];
+        end
+      end
+      corrected[h] = hit ? hit_data : ctx_rdata[bank][27:0];
+    end
+  end
+
+  // late selects: bank by p-3, state pair by p-2
+  logic [13:0] select_pair_states;
+  logic [14:0] select_context;
+  logic [6:0] aux_state;
+
+  assign select_late = s_fixed_late ? s_late[2:1] : late_select;
+  assign select_word = select_late[1] ? corrected[1] : corrected[0];
+  assign select_pair_states = select_late[0] ? select_word[27:14] : select_word[13:0];
+  assign select_aux_word = aux_rdata[s_aux_address[13:12]];
+  assign aux_state = select_aux_word[{s_aux_address[3:0], 3'b000} +: 7];
+  assign select_context = {s_pair, s_word, select_late};
+
+  always_comb begin
+    if (s_aux) begin
+      candidate0_state = aux_state;
+      candidate1_state = aux_state;
+    end else begin
+      candidate0_state = select_pair_states[6:0];
+      candidate1_state = select_pair_states[13:7];
+    end
+  end
+
+  // match the select stage against the last and the current decision
+  logic [14:0] d_context;
+
+  assign d_context = {d_pair, d_word, d_late[2:1]};
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      candidate_last_match[c] = last_valid && !s_aux && ({select_context, 1'(c)} == last_context);
+      candidate_current_match[c] = d_valid && !d_predicted && !d_aux && !s_aux
+        && (select_context == d_context) && (1'(c) == decide_late);
+    end
+  end
+
+  // record the decision and its update
+  always_ff @(posedge clk) begin
+    if (reset || clear_start || abort) begin
+      last_valid <= 1'b0;
+      last_context <= '0;
+      update_valid <= 1'b0;
+      update_aux <= 1'b0;
+      update_bank <= '0;
+      update_word <= '0;
+      update_slot <= '0;
+      update_state <= '0;
+      update_context_word <= '0;
+      update_aux_bank <= '0;
+      update_aux_word_address <= '0;
+      update_aux_word <= '0;
+    end else begin
+      update_valid <= decided && state_changed;
+      if (decided) begin
+        last_valid <= !d_aux;
+        last_context <= {d_context, decide_late};
+        update_aux <= d_aux;
+        update_bank <= {d_pair, d_late[2]};
+        update_word <= d_word;
+        update_slot <= {d_late[1], decide_late};
+        update_state <= decided_state;
+        update_context_word <= d_context_word;
+        update_aux_bank <= d_aux_address[13:12];
+        update_aux_word_address <= d_aux_address[11:4];
+        update_aux_word <= d_aux_word;
+        update_aux_word[{d_aux_address[3:0], 3'b000} +: 8] <= {1'b0, decided_state};
+      end
+    end
+  end
+
+  // merge the update into the buffer
+  logic merge_now;
+  logic merge_hit;
+  logic [3:0] merge_entry;
+  logic [3:0] free_entry;
+  logic free_found;
+
+  assign merge_now = update_valid && !update_aux;
+
+  always_comb begin
+    merge_hit = 1'b0;
+    merge_entry = '0;
+    free_found = 1'b0;
+    free_entry = '0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (entry_valid[e] && (entry_bank[e] == update_bank) && (entry_word[e] == update_word)) begin
+        merge_hit = 1'b1;
+        merge_entry = 4'(e);
+      end
+      if (!entry_valid[e]) begin
+        free_found = 1'b1;
+        free_entry = 4'(e);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || clear_start || abort) begin
+      entry_valid <= '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        entry_fresh[e] <= '0;
+        entry_bank[e] <= '0;
+        entry_word[e] <= '0;
+        entry_data[e] <= '0;
+      end
+    end else begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (drained[e]) begin
+          entry_valid[e] <= 1'b0;
+        end
+        if (!freeze && (entry_fresh[e] != 2'd0)) begin
+          entry_fresh[e] <= entry_fresh[e] - 2'd1;
+        end
+      end
+
+      // a merge into an entry that drains this cycle keeps the entry
+      if (merge_now && merge_hit) begin
+        entry_valid[merge_entry] <= 1'b1;
+        entry_fresh[merge_entry] <= 2'd2;
+        entry_data[merge_entry][7 * int'(update_slot) +: 7] <= update_state;
+      end else if (merge_now && free_found) begin
+        entry_valid[free_entry] <= 1'b1;
+        entry_fresh[free_entry] <= 2'd2;
+        entry_bank[free_entry] <= update_bank;
+        entry_word[free_entry] <= update_word;
+        entry_data[free_entry] <= update_context_word;
+        entry_data[free_entry][7 * int'(update_slot) +: 7] <= update_state;
+      end
+    end
+  end
+
+  // clear every bank at region start
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      clear_busy <= 1'b0;
+      clear_address <= '0;
+    end else if (clear_start) begin
+      clear_busy <= 1'b1;
+      clear_address <= '0;
+    end else if (clear_busy) begin
+      clear_address <= clear_address + 11'd1;
+      if (clear_address == 11'd2047) begin
+        clear_busy <= 1'b0;
+      end
+    end
+  end
+
+endmodule
