@@ -62,6 +62,10 @@
   "bench": {
     "top": "jbd_tb",
     "files": [
+      "tb/jbd_tb_handshake_check.sv",
+      "tb/jbd_tb_page_memory.sv",
+      "tb/jbd_tb_register_host.sv",
+      "tb/jbd_tb_stream_source.sv",
       "tb/jbd_tb.sv"
     ],
     "inc": [],
@@ -71,7 +75,16 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=generic",
+      "+test=refinement",
+      "+test=dictionary",
+      "+test=text_arith",
+      "+test=text_huffman",
+      "+test=resets",
+      "+test=bist",
+      "+test=errors",
+      "+test=backpressure"
     ]
   },
   "spec": "doc/plan.rst",

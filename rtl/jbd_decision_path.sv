@@ -15,6 +15,7 @@ module jbd_decision_path
   output logic decision_error,
   output logic [7:0] decision_error_code,
   output logic line_done,
+  output logic decode_begin,
 
   // code-stream bytes
   input  logic byte_valid,
@@ -77,6 +78,7 @@ module jbd_decision_path
 
   // region kind
   logic clear_busy;
+  logic clear_busy_last;
   logic integer_busy;
   logic generic_region;
   logic bitmap_mode;
@@ -475,5 +477,16 @@ module jbd_decision_path
   assign bitmap_done = generic_done && bitmap_mode;
   assign decision_error = 1'b0;
   assign decision_error_code = ERR_NONE;
+
+  // mark the end of context clearing
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      clear_busy_last <= 1'b0;
+    end else begin
+      clear_busy_last <= clear_busy;
+    end
+  end
+
+  assign decode_begin = clear_busy_last & ~clear_busy;
 
 endmodule

@@ -3,7 +3,7 @@
 package jbd_pkg;
 
   // sizing
-  localparam int SEGMENT_WIDTH = 128;
+  localparam int SEGMENT_WIDTH = 64;
   localparam int SEGMENT_COUNT_BITS = $clog2(SEGMENT_WIDTH) + 1;
   localparam int PAGE_ADDR_BITS = 28;
   localparam int PAGE_DATA_BITS = 128;

@@ -32,6 +32,7 @@ module jbd_region_control
   input  logic [7:0] symbol_error_code,
   input  logic page_idle,
   input  logic stream_idle,
+  input  logic decode_begin,
   input  logic line_done
 );
 
@@ -306,16 +307,19 @@ module jbd_region_control
     end
   end
 
-  // measure the longest row of a generic or refinement region
+  // measure the longest row, from the end of context clearing
   always_ff @(posedge clk) begin
     if (reset) begin
       line_measure <= 1'b0;
       line_count <= 16'd0;
       line_cycles_max <= 16'd0;
     end else if (decision_start & generic_or_refinement) begin
+      line_measure <= 1'b0;
+      line_count <= 16'd0;
+      line_cycles_max <= 16'd0;
+    end else if (decode_begin & generic_or_refinement & region_busy) begin
       line_measure <= 1'b1;
       line_count <= 16'd1;
-      line_cycles_max <= 16'd0;
     end else if (line_measure) begin
       if (line_done) begin
         line_count <= 16'd1;

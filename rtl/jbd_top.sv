@@ -179,6 +179,7 @@ module jbd_top
   logic page_idle;
   logic stream_idle;
   logic line_done;
+  logic decode_begin;
 
   jbd_region_control u_region_control (
     .clk(clk_core),
@@ -206,6 +207,7 @@ module jbd_top
     .symbol_error_code(symbol_error_code),
     .page_idle(page_idle),
     .stream_idle(stream_idle),
+    .decode_begin(decode_begin),
     .line_done(line_done)
   );
 
@@ -308,6 +310,7 @@ module jbd_top
     .decision_error(decision_error),
     .decision_error_code(decision_error_code),
     .line_done(line_done),
+    .decode_begin(decode_begin),
     .byte_valid(byte_valid),
     .byte_data(byte_data),
     .byte_next_valid(byte_next_valid),
