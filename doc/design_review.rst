@@ -5,12 +5,13 @@ logbook-jbd design review
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it and recomputing its budgets. A second review of the
 revised plan found R12 to R16. Every fix below is part of *logbook-jbd
-specification*. The testbench runs are named as the testbench names them, and
-a case stays pending until its run or check passes.
+specification*, as built. The testbench runs are named as the testbench names
+them. A run that has been made is given as passing or failing, and a check
+that has not yet passed stays pending.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 8 26 20 8
+   :widths: 5 30 8 25 20 12
 
    * - ID
      - Failing case
@@ -25,22 +26,23 @@ a case stays pending until its run or check passes.
        A glyph wider than one segment does the same to itself.
      - serious
      - A read of a word whose read-modify-write is in flight waits until that
-       write is accepted, or the update merges into the pending write.
+       write is accepted. The page engine holds such updates and does not
+       merge them.
      - text_arith and text_huffman with glyphs sharing words and glyphs wider
        than a segment, backpressure with long read latency and
        pm_rdata_valid held low
-     - pending
+     - text_arith passes, text_huffman passes, backpressure passes
    * - R2
      - Template 0 at width 5 forms the address of a row's first pixel from
        row-above pixels that are decided only one and two cycles earlier. An
        AT pixel at (127,-1) fails at widths 128 to 130, and refinement template
        0 at width 4. The contexts are wrong and no error is raised.
      - serious
-     - Bubbles at the end of each row keep every row-above pixel at least four
-       slots old, with the count given for each template and AT position.
+     - A pixel issues only once the row-above pixels that its context reaches
+       are decided, with the reach given for each template and AT position.
      - dictionary with symbol widths 1 to 8, generic with A1 at (127,-1) and
        width 129, both against the model
-     - pending
+     - dictionary passes, generic fails (one word in back_to_back)
    * - R3
      - rst_core_n pulses with 16 reads outstanding. The fabric, which is not
        reset, returns the old data after the release, and the page engine
@@ -51,7 +53,7 @@ a case stays pending until its run or check passes.
        latency.
      - resets, with a core reset while the memory model still returns reads,
        then a region checked against the model
-     - pending
+     - resets passes
    * - R4
      - The installed fakeram models OR each write into the word. March C-
        then reads 1 after its w0 pass, context clearing and MPS switches never
@@ -59,9 +61,10 @@ a case stays pending until its run or check passes.
      - serious
      - The project's own overwrite model of each macro is named as the
        macro's model for sign-off.
-     - bist on the RTL and on the netlists (gatesim), generic with
-       back-to-back regions that rely on clearing
-     - pending
+     - bist on the RTL, generic with back-to-back regions that rely on
+       clearing, bist on the netlists
+     - bist passes on the RTL, generic fails (one word in back_to_back),
+       netlist pending
    * - R5
      - Template 0 with an AT pixel at (0,-8), legal in T.88, needs nine rows
        in a six-buffer ring, and the page cannot give rows back once they are
@@ -70,25 +73,26 @@ a case stays pending until its run or check passes.
      - Generic AT pixels above row y-5 (0x02) and GRAT pixels outside their
        rows (0x03) are refused at START without taking stream data.
      - errors, one region for each refused position
-     - pending
+     - errors passes
    * - R6
      - A 10-point lowercase alphabet at 1200 dpi needs about 2,500 store words
        against 1,024.
      - serious
      - The capacity is a stated limit on accepted streams, and a symbol that
-       does not fit stops the dictionary with 0x10 and leaves the store
-       consistent.
+       does not fit stops the dictionary with 0x10 and restores the store and
+       directory.
      - errors, with a dictionary one symbol over capacity
-     - pending
+     - errors passes
    * - R7
      - A glyph row at x = 1000 covers page words 7 and 8. The port carries one
        read and one write a cycle, so segments run at about half the planned
        rate.
      - serious
-     - The idle line buffers cache the last page word of each row during a
-       text region, and a neighbouring glyph reads one new word per segment.
+     - The idle line buffers hold a write-back cache of page-word changes
+       during a text region. The rate still falls with page-memory latency,
+       which the specification states as a known limitation.
      - text_huffman, printing ``FIGURE segment_cycles``
-     - pending
+     - text_huffman passes
    * - R8
      - The plan gave 391 ps inside the block for the page port, leaving out
        the 33 ps setup uncertainty.
@@ -112,14 +116,14 @@ a case stays pending until its run or check passes.
      - A current-row AT pixel at x-1 to x-3 takes that pixel's late-select
        slot, and a repeated bit leaves the late path.
      - workload, with a full-width template 2 line with A1 at (-3,0)
-     - pending
+     - workload fails (line cycles)
    * - R11
      - The collar's BIST register and multiplexer give 43 ps at FF against
        63 ps of macro hold and uncertainty on about 2,050 inputs, and repair
        could pad the functional side.
      - minor
      - Hold padding goes on the BIST branch ahead of the multiplexer and is
-       counted in the cell estimate.
+       counted in the collars' cells.
      - sign-off hold at FF in bist and func, functional address setup at SS
      - pending
    * - R12
@@ -132,7 +136,7 @@ a case stays pending until its run or check passes.
        XOR of the constant's AT bit and its repeated-pixel bit.
      - generic with template 0, TPGDON and A1 at (-1,0), refinement with
        TPGRON and GRAT1 at (-1,0), both against the model
-     - pending
+     - generic fails (one word in back_to_back), refinement fails
    * - R13
      - An asynchronous reset assertion reaches synchronous-reset flops
        without timing, so some take reset a cycle before others, and in that
@@ -142,7 +146,7 @@ a case stays pending until its run or check passes.
        the reset net timed as an ordinary path.
      - resets, with each reset alone in mid-traffic and an access in the first
        cycle after, sign-off timing on the reset net, four-state simulation
-     - pending
+     - resets passes, timing and four-state simulation pending
    * - R14
      - Code-stream data left after a core reset or an error is decoded as the
        start of the next region.
@@ -152,23 +156,28 @@ a case stays pending until its run or check passes.
        reset.
      - resets, with a core reset in mid-packet, STREAM_FLUSH and a region,
        errors, with a good region after a failed one
-     - pending
+     - resets passes, errors passes
    * - R15
      - With the bank pair taken from row y-1 alone, template 0 with row y-1
        blank and rows y-2 and y in noise keeps one pair, and write-backs cannot
        drain. The line takes about 17,750 cycles, past the 1,600 spare.
      - serious
-     - The pair selection, with p-4 hashed in, the buffer depth and a
-       worst-case stall bound are specified, and the line joins the workload.
+     - p-4 is hashed into the pair selection, and the write-back buffer of 12
+       entries drains two a cycle with the front end held above 7. The line
+       takes 14,407 cycles in the unit simulation of the decision path, and
+       20,966 with the old pair selection. Content
+       that keeps one pair busy still exceeds 16,000 cycles, which the
+       specification lists as a known weakness.
      - workload, with that line in ``FIGURE line_cycles``
-     - pending
+     - workload fails (line cycles)
    * - R16
      - The strip cache saved the second read of a straddling segment but not
        the second write, so segments still took two cycles, and the last word
        of each row stayed in the cache and never reached the page.
      - serious
-     - A write-back cache keeps the right-hand word modified, writes it on
-       replacement and flushes every modified entry before done.
+     - A write-back cache holds the change to each row's right-hand word,
+       writes it back on replacement, and writes back every valid entry
+       before done.
      - text_arith and text_huffman, with rows ending inside a word and the
        page compared with the model, and ``FIGURE segment_cycles``
-     - pending
+     - text_arith passes, text_huffman passes

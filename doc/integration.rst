@@ -42,15 +42,22 @@ after the release and issues no read in that time. No stale beat can therefore
 be paired with a new request, and 56 cycles are to spare. A fabric that cannot
 meet the 200 cycles must reset its side of the port together with the block.
 
+The read latency also sets the speed of text regions. The compositor's cache
+write-backs are page read-modify-writes, and the block keeps 8 of them in
+flight, so a text region reaches one segment a cycle only at low latency.
+*logbook-jbd specification*, Text-region rate, gives the rate against
+latency.
+
 Code-stream input
 =================
 
 The input DMA sends each region's data as one packet with cs_tlast on its last
 beat, in the order of the STARTs that firmware issues. Only the last beat may
 have bytes without data, and those must be the high bytes. A full-width line
-takes at most 16,000 core cycles, of which the block itself leaves 1,191 for
-gaps in the stream (*logbook-jbd specification*, Line cycles). Longer gaps slow
-the region but do not corrupt it.
+has 16,000 core cycles. The cycles that the block itself takes, the part left
+for gaps in the stream, and the content for which the limit is not guaranteed
+are given in *logbook-jbd specification*, Line cycles. Longer gaps slow the
+region but do not corrupt it.
 
 Power
 =====
@@ -105,8 +112,8 @@ After power-on, do the following once:
 
 #. Release both resets, in either order.
 #. Run BIST if the power-on self-test needs it. Write CONTROL with 0x4
-   (BIST_START), poll BIST_STATUS until bit 1 (done) is set, which takes about
-   20,500 core cycles (23 µs), and check that BIST_FAIL reads 0.
+   (BIST_START), poll BIST_STATUS until bit 1 (done) is set, which takes
+   about 23 µs, and check that BIST_FAIL reads 0.
 #. Load the Huffman tables through the TABLE window and write CONTROL with
    0x8 (DICTIONARY_CLEAR). Both are needed after every BIST run as well,
    because BIST overwrites every macro.
@@ -126,7 +133,9 @@ Write CONTROL with 0x2 (STREAM_FLUSH) to remove it, and decode that region
 another way.
 
 After a core reset, every register is at its reset value and the dictionary
-directory is empty. Do the following before the next START:
+store and directory are empty. A register write that was in flight when the
+reset began is applied after it, and a START in flight is then taken, so read
+STATUS first. Do the following before the next START:
 
 #. If the input DMA was not reset with the block and a region's packet was in
    flight, the rest of that packet is still queued. Write CONTROL with 0x2
@@ -178,11 +187,13 @@ Memory BIST
 
 BIST runs in functional mode at 900 MHz, started by a register write, and
 tests all 24 macros in parallel with March C- (ten operations a word, solid
-background). The run takes about 20,500 core cycles, within the power-on
-budget of 45,000. While it runs, START and a second BIST_START are ignored and
-the table window is refused. When BIST_STATUS shows done, BIST_FAIL gives a
-fail flag for each macro in the order that *logbook-jbd interface*, Register
-map, lists, and BIST_CYCLES gives the run's length. A core reset aborts the
+background). The run's length is given in *logbook-jbd specification*,
+Memory BIST, and lies within the power-on budget of 45,000 core cycles. While
+it runs, START and a second BIST_START are ignored and the table window is
+refused. BIST_START is also ignored while a region is busy or test_mode is
+high. When BIST_STATUS shows done, BIST_FAIL gives a fail flag for each macro
+in the order that *logbook-jbd interface*, Register map, lists, and
+BIST_CYCLES gives the run's length. A core reset aborts the
 run and clears the flags.
 
 Hand-off views

@@ -235,11 +235,11 @@ in request order.
 
 The block never has a read and a write of one word outstanding together. A
 read of a word whose read-modify-write is in flight (read issued, write not yet
-accepted) waits until that write is accepted, or its update is merged into the
-pending write, and a write of a word is offered only after the read data of
-that word has been taken. Two symbols that share a page word therefore both
-reach it, in the order of the text region's instances. Requests to different
-words can be accepted in any order, and the block does not depend on it.
+accepted) waits until that write is accepted, and a write of a word is offered
+only after the read data of that word has been taken. Two symbols that share
+a page word therefore both reach it, in the order of the text region's
+instances. Requests to different words can be accepted in any order, and the
+block does not depend on it.
 
 The words that a region touches are these:
 
@@ -250,15 +250,18 @@ The words that a region touches are these:
    * - Region
      - Page accesses
    * - generic
-     - every word that holds a pixel of the region's rectangle, row by row.
-       A word is read first unless the page operator is REPLACE and the region
-       covers the whole word. Pixels of a word outside the region are written
-       back as they were read.
+     - every word that holds a pixel of the region's rectangle, row by row,
+       once a row. A word is read first unless the page operator is REPLACE
+       and the region covers the whole word. Pixels of a word outside the
+       region are written back as they were read.
    * - refinement
      - the same writes, and reads of the reference rows. Reference row r is
        page row y + GRREFERENCEDY + r, where y is the region's page row, and
-       its columns are shifted by GRREFERENCEDX. A reference pixel at a
-       negative page row or column reads as 0 without a request.
+       its columns are shifted by GRREFERENCEDX. A reference pixel above or
+       left of the page, or in a word at or beyond PAGE_STRIDE, reads as 0
+       without a request. Rows below the page are read like any other.
+       Reference rows are requested at most two rows ahead of the refined
+       row.
    * - symbol dictionary
      - none
    * - text region
@@ -268,12 +271,14 @@ The words that a region touches are these:
 
 irq_done means that every write of the region has been accepted. After an
 error, the writes accepted until then stay in the page, and the region's
-rectangle must be taken as damaged.
+rectangle must be taken as damaged. The block takes and drops the read data
+still owed for the aborted region and offers no new read until all of it has
+returned.
 
 After rst_core_n is released, the block takes and discards read data for a
-drain window of 256 clk_core cycles and offers no read until the window ends.
-The fabric must therefore return every read within 200 cycles, as
-*logbook-jbd integration notes* requires.
+drain window of 256 clk_core cycles and offers its first read 257 cycles after
+the reset ends. The fabric must therefore return every read within 200
+cycles, as *logbook-jbd integration notes* requires.
 
 Code-stream protocol
 ====================
@@ -283,14 +288,15 @@ Byte 8k+j of the packet is in cs_tdata[8j+7:8j] of beat k. Every beat but the
 last has cs_tkeep 0xFF, and the last keeps its low n bytes (cs_tkeep 0x01,
 0x03 and so on to 0xFF). Other cs_tkeep patterns are not supported. Within a
 byte, the Huffman decoder reads the most significant bit first. The first
-stream-skip bits of the packet (REGION_CONTROL[22:20]) are skipped, and this
-field must be 0 for arithmetic-coded regions.
+stream-skip bits of the packet (REGION_CONTROL[22:20]) are skipped. The skip
+applies to the byte feed of an arithmetic-coded region as well, so you set
+the field to 0 for those regions.
 
 The block can take beats of the next packet before its START, into an input
-FIFO of 8 beats (planned), and then holds cs_tready low until the region takes
-them. An arithmetic-coded region that needs bytes after its last kept byte
+FIFO of 8 beats, and then holds cs_tready low until the region takes them. An arithmetic-coded region that needs bytes after its last kept byte
 reads 0xFF, as T.88, Annex E, prescribes, and raises no error. A Huffman-coded
-region that needs bits after the last kept byte stops with error 0x14.
+region stops with error 0x14 when its stream ends before a value or inside
+the range bits of one, and with 0x12 when it ends inside a code.
 
 Packet boundaries are kept as follows:
 
@@ -303,16 +309,20 @@ Packet boundaries are kept as follows:
    * - region done, or failed after START was accepted
      - done or error is reported at once, and the rest of the packet is then
        discarded through its cs_tlast beat, or nothing if that beat was
-       already taken
+       already taken, also when it was taken in the cycle of the request
    * - region refused at START (codes 0x01 to 0x0A)
      - nothing is taken, and the packet stays at the port for STREAM_FLUSH or
        a corrected START
    * - STREAM_FLUSH while idle
-     - every beat through the next cs_tlast beat is discarded, including beats
-       already in the FIFO, and STATUS[3] is high until that beat is taken
+     - every beat through the next cs_tlast beat after the request is
+       discarded, including beats already in the FIFO, and STATUS[3] is high
+       until that beat is taken
    * - START while a discard or flush is in progress
-     - the region is accepted and begins with the beat after the discarded
-       cs_tlast beat
+     - the region is accepted, STATUS.busy is high while it waits, and it
+       begins with the beat after the discarded cs_tlast beat
+   * - START and STREAM_FLUSH in one write, while idle
+     - the flush is done first, and the region then begins with the beat
+       after the flushed cs_tlast beat
    * - STREAM_FLUSH while a discard is in progress
      - the flush ends at the same cs_tlast beat as the discard
    * - core reset
@@ -326,9 +336,10 @@ The host holds reg_req, reg_write, reg_addr and reg_wdata stable until the
 cycle in which reg_ack is high, and that cycle completes the transfer, with
 reg_rdata valid for a read. reg_ack is high for exactly one cycle for each
 transfer, and the host may start the next transfer in the following cycle.
-With the core out of reset, reg_ack follows reg_req within 8 clk_reg cycles
-(planned). No register has a side effect on a read. Reserved bits and
-addresses outside the map read 0 and ignore writes.
+With the core out of reset, reg_ack comes 7 clk_reg cycles after reg_req is
+raised. No register has a side effect on a read. Reserved bits, addresses
+outside the map and addresses that are not a multiple of 4 read 0 and ignore
+writes.
 
 Resets
 ======
@@ -337,8 +348,7 @@ Both reset inputs are asynchronous and active low, and each is taken on an
 edge of its own clock through a synchronizer of three flops. The clock must
 run during reset, and the input must stay low for at least 4 cycles of its
 clock. The logic enters reset on the third rising edge after the input falls
-and leaves it on the third rising edge after the input rises, give or take one
-edge for the sampling.
+and leaves it on the third rising edge after the input rises.
 
 .. list-table::
    :header-rows: 1
@@ -352,7 +362,7 @@ edge for the sampling.
      - rises when the FIFO can take a beat
    * - pm_rreq_valid
      - 0
-     - no read before the drain window of 256 cycles ends
+     - no read until the drain window has ended (`Page-memory protocol`_)
    * - pm_wr_valid
      - 0
      - writes only for a region started after the reset
@@ -366,10 +376,11 @@ edge for the sampling.
      - fall, because IRQ_STATUS is cleared
      - follow IRQ_STATUS and IRQ_ENABLE
 
-A write that had reached the core when the core entered reset may take effect
-both before and after the reset. A core reset clears every register and the
-dictionary directory, aborts a region or BIST run, and loses page writes not
-yet accepted.
+A register write in flight when the core resets is applied after the reset.
+If it had already been applied before the reset, it is applied again after it.
+A core reset clears every register, empties the dictionary store and
+directory, aborts a region or BIST run, and loses page writes not yet
+accepted.
 
 .. list-table::
    :header-rows: 1
@@ -382,15 +393,15 @@ yet accepted.
      - 0, and a request is not taken
      - the first request completes normally
    * - irq_done, irq_error
-     - 0
-     - follow IRQ_STATUS and IRQ_ENABLE again within 4 clk_reg cycles
-       (planned)
+     - 0 from the first clk_reg edge after the domain enters reset
+     - follow IRQ_STATUS and IRQ_ENABLE again from the first clk_reg edge
+       after the domain leaves reset
    * - core ports
      - unaffected, decoding continues
      - unaffected
 
-An access whose request had crossed to the core when the register domain
-entered reset is carried out once in the core, and its acknowledge is lost.
+An access in progress when the register domain enters reset is carried out
+at most once, and its reg_ack is lost.
 
 Register map
 ============
@@ -436,11 +447,12 @@ says otherwise.
      - LINE_CYCLES
      - RO
      - [15:0] most core cycles that one row took in the last generic or
-       refinement region
+       refinement region, saturating at 0xFFFF
    * - 0x01C
      - REGION_CYCLES
      - RO
-     - [31:0] core cycles from START to done or error of the last region
+     - [31:0] core cycles from the accepted START of the last region to its
+       done or error, context clearing included, saturating at 0xFFFFFFFF
    * - 0x020
      - BIST_STATUS
      - RO
@@ -588,33 +600,58 @@ Each region type reads only some of the parameter registers:
      - REGION_CONTROL, REGION_SIZE, REGION_POSITION, PAGE_BASE, PAGE_STRIDE,
        INSTANCES, TEXT_PARAMS, HUFFMAN_TABLES (with SBHUFF 1)
 
-A symbol dictionary appends its new symbols to the directory after entry
-SDNUMINSYMS - 1. When its export flags have been decoded, the directory holds
-the exported symbols (T.88, 6.5.10) from entry 0 in export order, with their
-bitmaps moved to the start of the store, and the symbols that were not
-exported are dropped. DICTIONARY_STATUS then gives the entries and store words
-in use. DICTIONARY_CLEAR empties the store and the directory. A text region's
-symbol ID i is directory entry i.
+Dictionaries and text regions
+-----------------------------
+
+A symbol dictionary appends its new symbols to the directory after the entries
+already in use, and SDNUMINSYMS larger than the entries in use stops it with
+0x13. When its export flags have been decoded, the directory is rewritten in
+place with the exported symbols (T.88, 6.5.10) from entry 0 in export order.
+The flags cover entries 0 to SDNUMINSYMS - 1 and then the new symbols, and
+entries from SDNUMINSYMS up to the first new symbol are dropped. SDNUMEXSYMS
+is not checked. Store words are neither moved nor reclaimed at export, so
+DICTIONARY_STATUS then gives the entries in use and every store word taken
+since the last DICTIONARY_CLEAR or core reset. An error or abort before export
+leaves the store and directory as they were before the dictionary, and one
+during export leaves them empty. DICTIONARY_CLEAR empties the store and the
+directory.
+
+A text region's symbol ID i is directory entry i, and an ID at or beyond the
+smaller of SBNUMSYMS and the entries in use stops the region with 0x13. IAID
+decodes SBSYMCODELEN up to 8. The region ends with its SBNUMINSTANCES-th
+instance, and the final out-of-band value of the last strip is not read. With
+SBNUMINSTANCES 0 no symbol is drawn, and a region whose page operator is
+REPLACE is still filled. S and T are kept to 32 bits, and a symbol's position
+is taken from their low 17 bits as two's-complement region coordinates, with
+every symbol row clipped to the region. After an error, the instances already
+emitted stay in the page and those not yet emitted are dropped.
 
 Commands and status
 -------------------
 
-Write one command bit of CONTROL at a time. START is taken when the block is
-idle and BIST is not running. It clears STATUS.done, STATUS.error, the error
-code and STATUS[4], and sets STATUS.busy until the region ends. The end sets
-done or error, with the code, and sets the matching IRQ_STATUS bit. A region
-refused at START sets error at once. A write of 1 to an IRQ_STATUS bit clears
-it, and an event in the same cycle leaves the bit set, so that no event is
-lost. BIST raises no interrupt, and you poll BIST_STATUS instead. A BIST_START
-clears BIST_FAIL and the BIST done and fail flags.
+START is taken when the block is idle and BIST is not running. Only an
+accepted START clears STATUS.done, STATUS.error, the error code and STATUS[4],
+and it sets STATUS.busy until the region ends. The end sets done or error,
+with the code, and sets the matching IRQ_STATUS bit. A region refused at START
+sets error at once. A write of 1 to an IRQ_STATUS bit clears it, and an event
+in the same cycle leaves the bit set, so that no event is lost.
 
-A row's count in LINE_CYCLES runs from the last decision of the row before it,
-or from the region's first decision for its first row, to the row's own last
-decision, including its SLTP decision and bubbles. REGION_CYCLES also counts
-a region refused at START.
+STREAM_FLUSH and DICTIONARY_CLEAR are ignored while busy. BIST_START is
+ignored while busy, while BIST runs and while test_mode is high. When START
+and BIST_START come in one write, BIST_START is dropped. When START and
+STREAM_FLUSH come in one write, the flush is done first. BIST raises no
+interrupt, and you poll BIST_STATUS instead. BIST_FAIL and the BIST done and
+fail flags are cleared when BIST starts.
+
+LINE_CYCLES counts generic and refinement regions only and is cleared when one
+starts. The count of a region's first row runs from the end of context
+clearing, and that of every other row from the end of the row before, to the
+row's own end. A row ends with its last decision, or for a typical row with
+the end of its copy, and its count includes its SLTP decision and stalls.
+REGION_CYCLES also counts a region refused at START.
 
 A write to a parameter register (0x040 to 0x070) while STATUS.busy is high is
-dropped, and the running region keeps its parameters.
+dropped without a flag, and the running region keeps its parameters.
 
 Huffman table line
 ==================
@@ -648,15 +685,20 @@ the symbol-ID table, in the table memory of 256 words, one line a word.
 
 When bit 29 is 0, RANGELOW is the line's index within its table, counting
 lines and not words, which suits the symbol-ID table. A table is the run of
-lines from its base word to the line with bit 31 set. The symbol-ID table
+lines from its base word to the line with bit 31 set. A line with PREFLEN
+above 16 never matches, and a walk that finds no match within 256 words stops
+the region with 0x12. The symbol-ID table
 takes one word for each of SBNUMSYMS symbols, and it must fit in the 256 words
 together with the SBHUFFFS, SBHUFFDS and SBHUFFDT tables.
 
 Error codes
 ===========
 
-Codes 0x01 to 0x0A are found at START and consume no stream data. The others
-arise while decoding.
+Codes 0x01 to 0x0A are found at START and consume no stream data. When
+several settings are refused, the lowest code is reported. The AT check
+(0x02) applies to generic regions and dictionaries, and the size and operator
+checks (0x08 and 0x09) to every region type except dictionaries. The other
+codes arise while decoding, and an arithmetic-coded region never raises 0x14.
 
 .. list-table::
    :header-rows: 1
@@ -681,8 +723,7 @@ arise while decoding.
    * - 0x07
      - TRANSPOSED is 1
    * - 0x08
-     - width or height 0, or width above 16,384 (above 1,024 for a symbol
-       bitmap)
+     - width or height 0, or width above 16,384
    * - 0x09
      - operator code above 4
    * - 0x0A
@@ -690,17 +731,21 @@ arise while decoding.
        REPLACE and not equal to SBCOMBOP in OR or XOR with SBDEFPIXEL 0, or
        in AND with SBDEFPIXEL 1)
    * - 0x10
-     - dictionary overflow, a symbol does not fit in the store or directory
+     - dictionary overflow, a new symbol would need the 257th directory entry
+       or the 1,025th store word
    * - 0x11
-     - symbol size beyond the store's limits
+     - symbol width or height outside 1 to 1,024
    * - 0x12
      - Huffman code that matches no table line
    * - 0x13
-     - symbol ID beyond the directory
+     - SDNUMINSYMS larger than the entries in use, or a symbol ID at or beyond
+       the smaller of SBNUMSYMS and the entries in use
    * - 0x14
-     - stream ended before the region
+     - stream of a Huffman-coded region ended before a value or inside its
+       range bits
    * - 0x15
-     - out-of-band value where none is allowed
+     - out-of-band value on IADH or IAEX, a height class past SDNUMNEWSYMS,
+       or an export run that is negative or passes the last symbol
 
 Requests that meet
 ==================
@@ -714,9 +759,8 @@ Requests that meet
      - Outcome
    * - page word
      - a read or update of a word whose read-modify-write is in flight
-     - the read waits until the write is accepted, or the update merges into
-       the pending write, and the word ends with every update in instance
-       order
+     - the read waits until the write is accepted, and the word ends with
+       every update in instance order
    * - different page words
      - reads and writes of the port
      - the order is free
@@ -731,27 +775,32 @@ Requests that meet
        a buffer being filled with a reference row belongs to the fetch alone
    * - symbol store
      - dictionary writes, text-region reads, DICTIONARY_CLEAR, BIST
-     - one region at a time, DICTIONARY_CLEAR is ignored while busy, and BIST
-       overwrites the store
+     - one region at a time, DICTIONARY_CLEAR is ignored while busy, a core
+       reset empties the store, and BIST overwrites it
    * - Huffman table
      - TABLE access while busy or while BIST runs
      - refused: a read returns 0, a write is dropped, and STATUS[4] stays set
-       until the next START
+       until the next accepted START
    * - parameter registers
      - a write while busy
      - dropped
    * - register port
      - an access while clk_core logic is in reset
-     - waits without reg_ack and completes after the reset
+     - waits without reg_ack and completes after the reset, and a write
+       already applied before the reset is applied again
    * - register port
      - an access while clk_reg logic is in reset
-     - not taken, and no reg_ack
+     - not taken, and no reg_ack, and one in progress when the reset begins
+       is carried out at most once
    * - region
      - START while busy or while BIST runs
      - ignored, and the status is unchanged
    * - BIST
-     - BIST_START while busy or while BIST runs
+     - BIST_START while busy, while BIST runs or with test_mode high
      - ignored
+   * - region and BIST
+     - START and BIST_START in one write
+     - BIST_START is dropped
    * - code stream
      - STREAM_FLUSH while busy
      - ignored

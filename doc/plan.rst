@@ -8,18 +8,19 @@ Firmware parses the segment headers, loads the Huffman tables, writes the region
 parameters through the register port and starts the region. The block reads
 the region's data from the code stream, decodes it and combines the result
 into the page bitmap in DRAM through the page-memory port. It is one flat ASAP7
-block at 900 MHz with about 50,000 cells and 24 SRAM macros.
+block at 900 MHz with 24 SRAM macros and 114,041 cells in its first synthesis.
 
 What you see at the ports and registers is specified in *logbook-jbd
 interface*. What the SoC and its firmware must provide is in *logbook-jbd
-integration notes*. Figures marked *planned* rest on logic that is still being
-designed, and the table in section `Planned figures`_ lists them.
+integration notes*. A figure that comes from simulation names the bench that
+gave it. A unit simulation is the testbench of one unit on its own.
 
 Supported segments
 ==================
 
 A region with an unsupported setting is refused at START with the error code
-given below, and no stream data is consumed.
+given below, and no stream data is consumed. MMR (0x01) is refused for every
+region type.
 
 .. list-table::
    :header-rows: 1
@@ -31,16 +32,16 @@ given below, and no stream data is consumed.
    * - Generic region
      - arithmetic coding, GBTEMPLATE 0 to 3, AT pixels in rows y-5 to y,
        TPGDON
-     - MMR (0x01), an AT pixel above row y-5, below row y, at or right of the
-       pixel in row y, or more than 127 pixels to either side (0x02)
+     - an AT pixel above row y-5, below row y, at or right of the pixel in
+       row y, or more than 127 pixels to either side (0x02)
    * - Refinement region
      - GRTEMPLATE 0 and 1, TPGRON, reference read from the page, GRAT1 in
        refined rows y-1 to y, GRAT2 in reference rows y-1 to y+1
-     - any other GRAT position, or one more than 127 pixels to either side
-       (0x03)
+     - a template field of 2 or 3, any other GRAT position, or one more than
+       127 pixels to either side (0x03)
    * - Symbol dictionary
      - SDHUFF 0 with SDREFAGG 0, bitmaps into the dictionary store
-     - SDHUFF 1 (0x04), SDREFAGG 1 (0x05), overflow of the store (0x10)
+     - SDHUFF 1 (0x04), SDREFAGG 1 (0x05)
    * - Text region
      - SBHUFF 0 and 1, all four REFCORNER values, SBCOMBOP OR, AND, XOR,
        XNOR and REPLACE
@@ -82,87 +83,121 @@ started 128 pixels of w. A lowercase alphabet set in 10-point type at 1200 dpi
 needs about 2,500 words. The capacity is therefore a limit on the streams that
 the block accepts, and the printer's encoder must keep each text region's
 dictionaries within it. A symbol that does not fit stops the dictionary with
-error 0x10, and the entries decoded before it stay valid.
+error 0x10, and the store and directory are restored to what they held before
+the dictionary started.
 
 Units
 =====
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 50 12
+   :widths: 28 72
 
    * - Module
      - Job
-     - Cells (estimate)
    * - jbd_reg_bridge, jbd_csr
      - register capture on clk_reg, request and acknowledge crossing, core-side
        registers, interrupt status
-     - 3,000
    * - jbd_stream_in
-     - 64-bit input FIFO, byte feed for the MQ decoder, bit feed for the
-       Huffman decoder, discard and flush
-     - 2,500
+     - 64-bit input FIFO of 8 beats, byte feed for the MQ decoder, bit feed of
+       32 bits a cycle for the Huffman decoder, discard and flush
    * - jbd_mq_decoder
      - one decision a cycle, T.88, Annex E
-     - 3,000
    * - jbd_generic_context
      - templates 0 to 3, AT pixels, TPGDON, row windows from the line buffers
-     - 5,000
    * - jbd_refine_context
-     - templates 0 and 1, reference windows, TPGRON
-     - 3,000
+     - templates 0 and 1, reference windows, TPGRON, reference row requests
    * - jbd_context_store
-     - twelve context banks, bank select, bypass, write-back buffer, clearing
-     - 4,500
+     - context banks, bank select, bypass, write-back buffer, clearing
    * - jbd_integer_decoder
      - IADT, IAFS, IADS, IAIT, IADH, IADW, IAEX and IAID
-     - 2,000
    * - jbd_huffman_decoder
      - table walk over the Huffman table memory
-     - 3,000
    * - jbd_text_region
      - strips, S and T, instance positions for the compositor
-     - 2,500
    * - jbd_symbol_store
-     - symbol bitmaps and directory, the symbol-dictionary procedure
-     - 1,500
+     - symbol bitmaps and directory, the symbol-dictionary procedure, export
    * - jbd_compositor
      - row-segment shift and combination operator, one segment of
        SEGMENT_WIDTH pixels a cycle, strip cache
-     - 7,000 at 128
    * - jbd_line_buffers
      - six-buffer ring, roles per region type
-     - 2,500
    * - jbd_page_engine
      - reference fetch, row write-out, read-modify-write with its hazard check,
        region fill, drain after reset
-     - 5,500
    * - jbd_region_control
-     - region start, parameter check, done and error
-     - 1,500
+     - region start, parameter check, done and error, cycle counts
    * - jbd_bist, jbd_bist_collar
      - March C- sequencer and one collar for each macro, hold padding included
-     - 6,000
 
-The estimates add up to 52,500 cells. SEGMENT_WIDTH in the package (64 to 128,
-planned at 128) is set after the first synthesis to come nearest 50,000 cells.
 SRAMs, clock gates and synchronizers sit behind the wrappers jbd_sram_*,
-jbd_clock_gate, jbd_sync and jbd_reset_sync, and each large unit has its own
-clock gate, whose enable is high during reset and whenever the unit can receive
-a request.
+jbd_clock_gate, jbd_sync and jbd_reset_sync. A clock gate's enable is high
+during reset and whenever its unit can receive a request. In the decision path
+the generic, refinement and integer context formers each have a clock gate,
+and the MQ decoder and the context store run ungated.
+
+Cells
+-----
+
+SEGMENT_WIDTH in the package is 64. The first full synthesis (ORFS synthesis
+with the project's settings) gave 117,321 cells with SEGMENT_WIDTH at 128 and
+114,041 at 64. Both are far over the estimate of about 50,000 cells, and 64 is
+used because it comes nearest. The block is about twice its estimate. Each
+unit was also synthesized on its own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 15 15
+
+   * - Unit
+     - Modules
+     - Estimate
+     - Synthesized
+   * - decision path
+     - jbd_mq_decoder, jbd_generic_context, jbd_refine_context,
+       jbd_context_store, jbd_integer_decoder
+     - 17,500
+     - about 36,600
+   * - page path
+     - jbd_page_engine, jbd_compositor, jbd_line_buffers
+     - 15,000
+     - 36,207
+   * - stream input
+     - jbd_stream_in
+     - 2,500
+     - 4,612
+   * - symbol path
+     - jbd_huffman_decoder, jbd_text_region, jbd_symbol_store
+     - 7,000
+     - about 12,300
+   * - control and BIST
+     - jbd_reg_bridge, jbd_csr, jbd_region_control, jbd_bist,
+       jbd_bist_collar
+     - 10,500
+     - about 9,400
+
+The unit figures come from separate runs and do not add up exactly to the full
+synthesis. Most of the excess is in the decision path and the page path. In
+the decision path the generic context former takes about 16,400 cells against
+5,000, with its row windows, four AT windows and 128-pixel history of the
+current row. The refinement former takes about 8,700 against 3,000, the
+context store about 8,600 against 4,500 with its twelve whole-word write-back
+entries, and the MQ decoder about 4,700 against 3,000. The page path holds
+5,809 flops. In the control unit the 24 collars take about 6,200 cells.
 
 Region flow
 ===========
 
 START is taken only when the block is idle and BIST is not running.
 jbd_region_control then checks the parameters and refuses the region with codes
-0x01 to 0x0A before anything else happens. An accepted region clears its
-contexts (all states to index 0 and MPS 0), waits for the stream input to be
-idle, starts the stream at the next packet and runs INITDEC. Clearing writes
-the words that the template uses, in all banks at once. It takes 2,048 cycles
-for generic template 0, 256 for template 1, 32 for templates 2 and 3, 128 for
-refinement and 60 for the integer contexts (planned). The contexts of a symbol
-dictionary are cleared once and shared by all its bitmaps.
+0x01 to 0x0A before anything else happens. An accepted region sets STATUS.busy
+and waits until the stream input is idle, with no discard or flush in
+progress, and then starts the stream at the next packet. An arithmetic-coded
+region clears all context banks (every state to index 0 and MPS 0), which takes
+2,048 cycles whatever the template, and runs INITDEC. The decision path marks
+the end of clearing (decode_begin), and LINE_CYCLES measures the first row of
+a generic or refinement region from there. The contexts of a symbol dictionary
+are cleared once and shared by all its bitmaps.
 
 A generic or refinement region decodes its rows in raster order and hands them
 to the page engine as 64-pixel segments, which are combined into the page with
@@ -179,9 +214,9 @@ Decision pipeline
 =================
 
 The MQ decoder resolves one decision a cycle. Because a decoded pixel is part
-of the next pixel's context, the context-store read of pixel p starts three
-cycles before its decision and resolves the last three pixels of the context
-as late selects.
+of the next pixel's context, the context-store read of pixel p at column x of
+row y starts three cycles before its decision, and the last three pixels of
+the context are resolved as late selects.
 
 .. list-table::
    :header-rows: 1
@@ -190,20 +225,35 @@ as late selects.
    * - Cycle
      - Work for pixel p
    * - T-3
-     - The word address and a bank pair are formed from pixels settled by
-       then (the rows above and pixels up to p-4 of the current row), and pass
-       through the collar multiplexers to the macro pins.
+     - The context is formed in the bit order of the standard, with the bits
+       of x-1 to x-3 at 0. Window registers hold row y-1 (x-3 to x+2) and
+       row y-2 (x-1 to x+2), up to four AT windows hold two line-buffer words
+       each, and a 128-pixel history of the current row gives x-4 and any
+       current-row AT pixel at dx of -4 or less. The bank pair and word
+       address pass through the collar multiplexers to the macro pins.
    * - T-2
-     - Both banks of the pair are read, and their words cross to the decision
-       stage and are registered there.
+     - Both banks of the pair are read at that word.
    * - T-1
-     - Pixel p-3 selects the bank, pixel p-2 selects two of the four states in
-       the word, write-back buffer and bypass corrections are applied, and the
-       Qe values of both candidate states and of their updated states are looked
-       up.
+     - Each read word is replaced by the write-back buffer's copy when the
+       buffer holds a newer one. Pixel p-3 selects the bank and pixel p-2 the
+       pair of states. A candidate whose context was just decided takes that
+       decision's updated state from the bypass, and a match with the pixel
+       being decided in this cycle is registered. The Qe values of both
+       candidates are looked up (jbd_mq_state_table, 47 entries, four
+       copies).
    * - T
-     - The registered decision of p-1 selects the state, and the MQ decoder
-       resolves the decision and updates the state.
+     - The registered decision of p-1 selects candidate 0, candidate 1 or the
+       bypass state. One interval datapath resolves the decision, and the
+       renormalized code register is formed for both the LPS and the MPS
+       outcome, which the late comparison chooses between.
+   * - T+1
+     - The updated state merges into the write-back buffer.
+
+All stages freeze, and the select stage's address is read again, while
+INITDEC has not finished, while fewer code bits are queued than the larger of
+2 and the LPS shift of any of the three candidates, while a borrow from a
+stuffed byte is pending, and while the write-back buffer throttles the front
+end.
 
 Context mapping
 ---------------
@@ -217,15 +267,12 @@ bank within the pair comes from p-3, its word address is e12, e11, e9 to e5
 and e3 to e0, and its state within the word comes from p-2 and p-1. Each
 context thus has one place. For template 0, e0 is p-4, e4 and e5 are (x,y-1)
 and (x-1,y-1), and e10 and e11 are (x,y-2) and (x-1,y-2). A change of p-4
-moves the read to another pair whatever the rows above hold, and a pair that
-stays the same is what keeps write-backs from draining. This mapping is planned
-and follows the RTL.
+moves the read to another pair whatever the rows above hold.
 
-Refinement and integer contexts live in the four aux banks with sixteen 8-bit
-states a word and use the same pipeline, with the aux banks as two pairs.
-Refinement contexts take 8,192 states (512 words) and integer contexts 3,840
-(seven procedures of 512 and IAID with up to 256, in 240 words), out of the
-1,024 words of the four banks.
+Refinement contexts use the eight generic banks through the same pipeline.
+Integer contexts use aux_bank2 alone, with sixteen 8-bit states a word.
+aux_bank0, aux_bank1 and aux_bank3 are not used in decoding, and only BIST
+writes them.
 
 AT pixels
 ---------
@@ -238,110 +285,123 @@ slot already holds a fixed pixel, which the AT bit then repeats. The same
 holds for GRAT1 at (-1,0) in a refinement region.
 
 A repeated bit is not known in T-3, and its address bit is therefore not taken
-from the pixel. The address bit is kept and driven as the XOR of the AT bit and
-the pixel it repeats, which is 0 for any pixel decision. For the SLTP decision
-of TPGDON or TPGRON, whose context is a constant (T.88, 6.2.5.7 and 6.3.5.6),
-the bit is the XOR of the constant's AT bit and its repeated-pixel bit. With
-template 0, TPGDON and A1 at (-1,0), the SLTP context 0x9B25 therefore gets
-its own state, apart from pixel context 0x9B35. Where the constant's two bits
-are equal, the SLTP context equals a pixel context in T.88 as well and shares
-its state correctly.
+from the pixel. The address bit is kept, and every pixel decision puts 0 in
+it. For the SLTP decision of TPGDON or TPGRON, whose context is a constant
+(T.88, 6.2.5.7 and 6.3.5.6), the bit is the XOR of the constant's AT bit and
+its repeated-pixel bit. With template 0, TPGDON and A1 at (-1,0), the SLTP
+context 0x9B25 therefore gets its own state, apart from pixel context 0x9B35.
+Where the constant's two bits are equal, the SLTP context equals a pixel
+context in T.88 as well and shares its state correctly.
+
+Code bytes
+----------
+
+The MQ decoder holds a 48-bit code register, 16 bits for the comparison and up
+to 32 queued bits, and appends one byte a cycle while 24 or fewer bits are
+queued. BYTEIN (T.88, Annex E) is followed with a flag that records whether
+the last byte taken was 0xFF, and the byte now offered serves as B1. After
+0xFF, a byte above 0x8F is a marker. The decoder then appends eight bits as
+BYTEIN does at a marker, the same as reading 0xFF, and does not take the
+marker. A byte of 0x00 to 0x8F after 0xFF is taken and appends 7 bits, and one
+of 0x80 to 0x8F also carries into the bits already held, which takes two more
+cycles with the decision held. After the region's last byte the decoder
+appends bits in the same way as at a marker. An arithmetic-coded region
+therefore never runs out of data and raises no stream error. No byte is taken
+after the region's last row.
 
 Bypass and write-back
 ---------------------
 
 Only six of the eight banks are free in a cycle in which a pair is read. An
-updated state therefore goes to a write-back buffer, whose entries hold whole
-words because the macros have no write mask. A second update to a word that
-has an entry merges into it. In each cycle, each bank that is not being read
-takes the oldest entry for that bank. A read that hits an entry takes the
-entry's word. A context used again within three decisions takes its state from
-the bypass, because its update reaches the buffer too late for the read. A
-decision thus always sees the state left by the latest update of its context.
+updated state therefore goes to a write-back buffer of 12 entries. Each entry
+holds a whole word (bank, word address and the 28 data bits), because the
+macros have no write mask. An update to a word that has an entry replaces its
+state in the entry, and otherwise a new entry is made from the word read in
+T-1. An entry does not drain for two advancing cycles after its last merge.
+Up to two entries drain a cycle, one to an even bank and one to an odd bank,
+each to a bank outside the pair that the read stage holds. The front end stops
+issuing pixels while more than 7 entries are valid, because the five pixels
+already in the pipeline can each add one. With the bypass, a decision always
+sees the state left by the latest update of its context.
 
-While the read pair stays the same, all updates fall in that pair and cannot
-drain, because the contexts decided are the ones being read. When an update
-finds the buffer full and cannot merge, the pipeline inserts one bubble. A
-bubble reads no bank, and each bank that holds an entry drains one. A line
-therefore takes at most one bubble for each update that meets a full buffer,
-and that happens only when more updates than the buffer's depth fall in one
-run of an unchanged pair.
+Stall bound
+-----------
 
-The buffer is planned with 12 entries, and a new read is held while more than
-7 are in use, because the five slots already in the pipeline can each add one.
-The stall bound for the workload's lines is planned at 400 bubbles a line. An
-estimate that counts each decision as an update and takes p-4 as random gives
-about 380 bubbles a line with 7 usable entries when the hash moves the read
-between two pairs, and about 10 when it moves it among four. Without p-4 in the
-pair, template 0 with row y-1 blank and rows y-2 and y in noise would take
-about 17,750 cycles a line.
-
-An image built to hold the pair and p-3 constant while each decision updates a
-new word needs one bubble a pixel, which is 28,800 cycles a line. The
-16,000-cycle limit is therefore claimed for images whose pair changes at least
-as often as in the workload's noise line, and LINE_CYCLES shows the count of
-any image.
+Write-back stalls come only from the throttle, and each pixel adds at most one
+entry. While the read pair changes often, entries drain as fast as they come.
+A pair that stays the same collects the updates of its own contexts, which
+cannot drain while it is read. The worst case keeps both banks of one pair
+busy and costs about one stall for every two updates into that pair beyond
+the first 7, up to about 7,200 stalls on a 14,400-pixel line (about 21,600
+cycles). If p-3 stays constant too, one bank is read throughout, and the worst
+case is about 14,400 stalls (about 28,800 cycles).
 
 Narrow regions
 --------------
 
-A pixel of a row above must be decided at least four slots before the pixel
-whose address uses it. A row takes P = W + s + b slots, where W is the width,
-s is 1 with TPGDON or TPGRON (the SLTP decision) and 0 otherwise, and b is the
-number of bubbles inserted at the end of each row. For a template pixel at
-(dx, dy) with dy < 0 the distance is -dy × P - dx, so
-
-   b = max(0, P\ :sub:`min` - W - s), where P\ :sub:`min` is the largest
-   ceil((4 + dx) / (-dy)) over the fixed and AT pixels with dy < 0.
-
-You can thus compute the bubbles of any region from its template and AT
-pixels, and its rate is W / P pixels a cycle. With the default AT pixels,
-P\ :sub:`min` is 7 for generic templates 0 and 1, 6 for templates 2 and 3,
-and 5 for both refinement templates. An AT pixel at (127,-1) gives 131, and a
-region of width 129 without TPGDON then takes two bubbles a row. Reference
-rows of a refinement region are read before the row that uses them and add no
-bubbles.
+A pixel of the row above must be decided before the context that uses it is
+formed, which matters in narrow regions. The pipeline holds pixels back
+instead of inserting a fixed number of bubbles. While row y-1 is still being
+decided, pixel (x, y) of a region of width W issues only once more than
+min(x + reach, W - 1) pixels of row y-1 are decided. The reach is 2 for
+templates 0 and 1 and 1 for templates 2 and 3, or the largest dx of an AT pixel
+at dy = -1 where that is larger. Each row start costs 3 to 5 cycles while the
+windows reload. Rows of width 1 to 8 take 6 to 12 cycles each (unit simulation
+of the decision path). A refinement region drains the pipeline at the end of
+every row, which costs about 16 cycles a row.
 
 Typical prediction
 ------------------
 
-With TPGDON each row begins with its SLTP decision, which takes one slot. A
-typical row is not decoded and its line buffer is filled by copying the row
-above, at 64 pixels a cycle (225 cycles for a full-width row, planned). TPGRON
-works the same way for refinement rows, and its per-pixel prediction from the
-reference takes the pixel's slot without a decision.
+With TPGDON each row begins with its SLTP decision, which takes one slot, and
+the row's pixels issue only after it. A typical row is not decoded. It waits
+until the row above has finished and is then copied one 64-pixel word a cycle,
+225 cycles for a full-width row. TPGRON works the same way for refinement rows,
+and its per-pixel prediction from the reference takes the pixel's slot without
+a decision.
 
 Line cycles
 -----------
 
 A full-width generic line (14,400 pixels) must decode in at most 16,000 cycles.
-The remaining 1,600 cycles are shared as follows:
+The unit simulation of the decision path gives these counts for one line:
 
 .. list-table::
    :header-rows: 1
+   :widths: 70 30
 
-   * - Part
+   * - Line of 14,400 pixels
      - Cycles
-   * - pixels
-     - 14,400
-   * - SLTP decision with TPGDON
-     - 1
-   * - pipeline fill and row turn-around (planned)
-     - 8
-   * - write-back bubbles, workload lines (planned bound)
-     - 400
-   * - left for code-stream starvation
-     - 1,191
-   * - limit
-     - 16,000
+   * - template 0, noise
+     - 14,407
+   * - templates 1 and 3
+     - 14,405
+   * - text, with TPGDON
+     - 14,423
+   * - template 2, A1 at (-3,0)
+     - 14,432
+   * - template 0, row y-1 blank, rows y-2 and y in noise
+     - 14,407
+   * - refinement
+     - 14,430
+   * - built to send every pixel to one bank pair
+     - 20,891
 
-A noise line of about one bit a pixel needs 1,800 bytes, or 225 beats. The
-input DMA may leave the port empty for 1,191 cycles of a line before the line
-is late. LINE_CYCLES gives you the largest row count of the last region, and
-the testbench's workload run prints ``FIGURE line_cycles N`` with the largest
-count for one line. The workload includes full-width lines of all four
-templates, template 2 with A1 at (-3,0), TPGDON, and template 0 with row y-1
-blank and rows y-2 and y in noise.
+The noise, text and blank-row lines take 0 to 23 write-back stall cycles
+each. The slowest line other than the last, template 2 with A1 at (-3,0),
+leaves 16,000 - 14,432 = 1,568 cycles for gaps in the code stream. The last
+line took 6,484 stalls. The 16,000-cycle limit is therefore
+not guaranteed for all content, because content that keeps one pair busy can
+reach the worst case of the stall bound. This is an open item of the design,
+listed under `Known weaknesses`_.
+
+A noise line of about one bit a pixel needs 1,800 bytes, or 225 beats.
+LINE_CYCLES gives you the largest row count of the last region, counted as
+*logbook-jbd interface*, Commands and status, gives it. The testbench's
+workload run prints ``FIGURE line_cycles N`` with the largest count for one
+line. The workload includes
+full-width lines of all four templates, template 2 with A1 at (-3,0), TPGDON,
+and template 0 with row y-1 blank and rows y-2 and y in noise.
 
 Memories
 ========
@@ -352,8 +412,7 @@ typical-only views give 218 ps from clock to output, and their cells carry a
 simulation models OR each write into the word. The project therefore supplies
 a model of each macro, which overwrites the word and leaves read data
 undefined after a cycle without chip enable, and names it as the macro's model
-for sign-off. No
-logic uses read data from a cycle without chip enable.
+for sign-off. No logic uses read data from a cycle without chip enable.
 
 .. list-table::
    :header-rows: 1
@@ -365,12 +424,12 @@ logic uses read data from a cycle without chip enable.
      - Word format
    * - ctx_bank0 to 7
      - fakeram7_2048x39
-     - generic contexts
+     - generic and refinement contexts
      - state k (k = 2 × p-2 + p-1) in bits 7k+6 to 7k, index in the low six
        bits and MPS in the top bit, bits 38 to 28 written 0
    * - aux_bank0 to 3
      - fakeram_256x128
-     - refinement and integer contexts
+     - integer contexts, in aux_bank2
      - state k of 16 in bits 8k+7 to 8k, index in the low six bits, MPS in
        bit 8k+6, bit 8k+7 written 0
    * - line0 to 5
@@ -380,17 +439,43 @@ logic uses read data from a cycle without chip enable.
    * - sym_bank0 to 3
      - fakeram_256x128
      - symbol bitmaps
-     - segment j of one symbol row, bit i the pixel at column 128j + i,
-       unused bits 0
+     - store word w at address w[7:0] of sym_bank w[9:8], bit i the pixel at
+       column 128j + i of segment j of a symbol row, unused bits 0
    * - sym_dir
      - fakeram7_256x34
      - symbol directory
-     - base word in bits 9 to 0, width in bits 20 to 10, height in bits 31 to
-       21, bits 33 and 32 written 0
+     - base word in bits 9 to 0, width (1 to 1,024) in bits 20 to 10, height
+       (1 to 1,024) in bits 31 to 21, bits 33 and 32 written 0
    * - huff_table
      - fakeram7_256x32
      - Huffman table lines
      - one table line a word, as *logbook-jbd interface* gives it
+
+Dictionary store
+----------------
+
+A symbol of width W and height H takes S × H consecutive store words from its
+base word, where S is the number of started 128-pixel segments of W. Word k of
+row r is at base + r × S + k, and pixels beyond the width are 0. Store words
+are taken in order and are reclaimed only by DICTIONARY_CLEAR or a core reset.
+New symbol i of a dictionary goes to directory entry n + i, where n is the
+number of entries in use when the dictionary starts. Its checks and directory
+write take 7 cycles, and its rows are written at one store write for every two
+row segments.
+
+The export flags cover the SDNUMINSYMS input entries (entries 0 to
+SDNUMINSYMS - 1) and then the new symbols. Export rewrites the directory in
+place and in order, at about 5 cycles an entry, and entries from SDNUMINSYMS up
+to the first new symbol are dropped. An error or abort before export leaves
+the store and directory exactly as they were before the dictionary, and one
+during export leaves them empty.
+
+A text region decodes its next instance while the current one is emitted. The
+store is read once a cycle into a 3-entry output ring, and each instance takes
+two cycles of directory read and two of placement. The symbol path delivers
+one segment a cycle on wide glyphs and 0.87 a cycle in a Huffman-coded region
+from its first segment (unit simulation of the symbol path). A Huffman value
+takes about 5 cycles plus one for each table word walked.
 
 Line buffers
 ------------
@@ -424,48 +509,97 @@ Strip cache
 -----------
 
 During a text region the decoder never touches the line buffers, and the
-compositor uses them as a write-back cache indexed by the region row. An entry
-holds the right-hand page word of the last segment on its row, as the combined
-contribution of the symbols that have touched it, with the word's address and a
-valid flag. A segment whose left-hand word is the cached word combines into the
-entry. Its right-hand word then becomes the entry, and the word that it
-replaces goes to the page engine as one read-modify-write, which combines it
-into the page with SBCOMBOP. The next glyph on a strip starts in the word where
-the last one ended, so a segment costs at most one page read and one write,
-which the port carries in one cycle, and the compositor keeps its rate of one
-segment a cycle. A straddling segment whose left-hand word is not cached needs
-two read-modify-writes and takes two cycles. After the region's last segment
-all valid entries are written out the same way before the compositor reports
-done, and the last word of each row reaches the page.
+compositor uses them as a write-back cache of the page words that its segments
+change. The cache has two banks, one for even and one for odd region rows. Each
+bank takes three line buffers, which hold a 128-bit entry and its tag (a valid
+bit and the 28-bit page word address). An entry is indexed by bits 8 to 1 of
+the region row, so the cache has 512 entries and rows 512 apart share one. An
+entry holds the pending change to its page word, not the word itself, so a
+miss needs no read:
 
-The planned organisation has 512 entries, direct-mapped on the region row,
-with the entry's word and tag in three buffers and the even and odd rows in
-separate groups of three. An entry of one row can then be read while that of
-the row before is written. The cache is cleared in 256 cycles at the region's
-start and flushed in 512 cycles at its end.
+.. list-table::
+   :header-rows: 1
+
+   * - SBCOMBOP
+     - Entry holds
+     - Written back as
+   * - OR
+     - glyph bits
+     - OR
+   * - XOR
+     - glyph bits
+     - XOR
+   * - XNOR
+     - inverted glyph bits within the clip
+     - XOR
+   * - AND
+     - inverted glyph bits within the clip
+     - AND with the complement
+   * - REPLACE
+     - not cached
+     - each segment goes to the page engine directly
+
+For each segment, a hit merges the segment's first word into the entry, and a
+miss writes back the old entry and starts a new one. A segment that straddles
+two page words writes back its left-hand word and keeps the right-hand word in
+the cache. A lookup waits one cycle when the previous segment writes the same
+bank. The entries are cleared in 256 cycles at the start of a text region.
+After the region's last segment all 512 entries are scanned and every valid
+one is written back before the compositor reports done.
 
 Page engine
 -----------
 
-The page engine never has a read and a write of the same page word outstanding
-together. It holds a read of a word whose read-modify-write is in flight (read
-issued, write not yet accepted) until that write is accepted, or merges the
-new update into the pending write. The strip cache, the region fill and the
-row write-out all go through this check. Before the first segment of a text
-region whose page operator is REPLACE, the engine fills the region with
-SBDEFPIXEL. Generic and refinement rows are combined with the page operator,
-which needs a read of each word except those that REPLACE covers whole. A
-full-width row touches 114 page words at most, far below a line's cycles.
+The page engine carries row segments, cache write-backs and the region fill as
+read-modify-writes through an update queue of 8 entries. Read data returns in
+order to the entry that issued the read, pm_rdata_ready is 1 whenever the core
+is out of reset, and at most 16 reads are outstanding. An entry waits while
+any older entry for the same page word is in flight, until that entry's write
+has been accepted. Updates are held and not merged, and reference reads go
+through the same check. A generic or refinement row is gathered into one
+pending word for each page word while the row runs, so each page word takes
+one update a row. A word that REPLACE covers whole is written without a read.
+Before the first segment of a text region whose page operator is REPLACE, the
+engine fills the region with SBDEFPIXEL. A full-width row touches 114 page
+words at most, far below a line's cycles.
 
-Reference row r of a refinement region is fetched while refined row r-2
-decodes (planned). With a reference offset of 0 in y, which is the case of
-T.88, 7.4.7.5, each reference row is read before any refined row that
-overlaps it is written.
+Reference rows of a refinement region are requested one at a time, at most two
+rows ahead of the refined row being decoded. Reference pixel i of a row comes
+from page column x + GRREFERENCEDX + i, where x is the region's column. A row
+above the page and a word left of the page or at or beyond PAGE_STRIDE read as
+0 without a request. The block has no page height, so rows below the page are
+read like any other. Reference pixels at or beyond the region width are 0.
 
 After rst_core_n is released, the fabric can still return read data for
-requests made before the reset. The engine accepts and discards read data for a
-drain window of 256 cycles, issues no read until it ends, and keeps read-data
-space for all 16 reads that may be outstanding.
+requests made before the reset. The engine accepts and discards read data for
+a drain window of 256 cycles and issues its first read 257 cycles after the
+reset ends. When a region is aborted, the reads still in the fabric are
+counted and their data dropped as it arrives, and no new read is issued until
+all of them have returned.
+
+Text-region rate
+----------------
+
+The compositor takes one segment a cycle, but each write-back of the strip
+cache is a page read-modify-write, and the update queue holds 8 of them. The
+rate of one segment a cycle is therefore reached only at low page-memory
+latency. The unit simulation of the page path, with 1,080 segments of glyphs
+40 to 70 pixels wide combined with OR, gives these rates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read latency (cycles)
+     - Segments a cycle
+   * - 2
+     - 0.94
+   * - 20
+     - 0.58
+   * - 150 to 200
+     - 0.115
+
+The limit is the page reads, at most the queue depth divided by the read
+latency a cycle. This is a known limitation of the design.
 
 Clocks and resets
 =================
@@ -487,26 +621,29 @@ Clocks and resets
      - the clk_reg half of jbd_reg_bridge, register port, interrupts
 
 Each domain has an active-low reset input. jbd_reset_sync passes it through
-three flops that have no asynchronous clear, and the domain's logic enters and
-leaves reset on clock edges. All flops use a synchronous, active-high reset.
-The reset net from the synchronizer to the flops is timed as an ordinary path
-at all corners, and no flop can take its reset a cycle apart from its
-neighbours. The clock must run while the reset is
-asserted. In test_mode the synchronizer is bypassed and the reset input drives
+three flops that have no asynchronous clear, so the domain's logic enters
+reset on the third clock edge after the input falls and leaves it on the third
+edge after it rises. The input must be held low for at least 4 cycles of its
+clock, and the clock must run meanwhile. All flops use a synchronous,
+active-high reset. The reset net from the synchronizer to the flops is timed
+as an ordinary path at all corners, and no flop can take its reset a cycle
+apart from its neighbours. The valid and ready outputs of the page and stream
+ports (pm_rreq_valid, pm_wr_valid, pm_rdata_ready and cs_tready) are masked
+with the reset after their flops, so they are 0 from the first cycle of a
+reset. In test_mode the synchronizer is bypassed and the reset input drives
 the net directly.
 
 A reset of the core domain alone returns all core registers to their reset
 values, aborts a running region or BIST run, empties the stream FIFO and the
-strip cache, and sets the dictionary directory to empty. Page writes not yet
-accepted and modified cache entries are lost. Macro contents are kept but are
-not relied on. The clk_reg side keeps running, and a register access made
+strip cache, and empties the dictionary store and directory. Page writes not
+yet accepted and modified cache entries are lost. Macro contents are kept but
+are not relied on. The clk_reg side keeps running, and a register access made
 during the reset waits and completes after it.
 
 A reset of the register domain alone returns the clk_reg half of the bridge to
 idle and holds reg_ack and the interrupts low. Decoding, BIST and the
-registers of the core domain continue unchanged, and the interrupt outputs
-follow the core's status again a few clk_reg cycles after the release. What
-each reset does at the ports is given in *logbook-jbd interface*, Resets.
+registers of the core domain continue unchanged. What each reset does at the
+ports is given in *logbook-jbd interface*, Resets.
 
 Crossings between the domains go through jbd_sync: the register request and
 acknowledge as a four-phase handshake whose address and data stay stable while
@@ -533,30 +670,30 @@ Modes
      - clk_core 1.111 ns, clk_reg 4.0 ns
      - March C- through the collars, started from the register port
 
-The collar select comes from one named flop in jbd_bist, where each mode's
-constraints set case analysis on its output (0 in func, 1 in bist).
+The collar select comes from one named cell, the buffer u_bist/u_select_buffer
+(BUFx4_ASAP7_75t_R), where each mode's constraints set case analysis on its
+output (0 in func, 1 in bist).
 
 Memory BIST
 -----------
 
-A write of CONTROL.BIST_START starts BIST when the block is idle. All 24
-macros run March C- in parallel, which is {any(w0); up(r0,w1); up(r1,w0);
-down(r0,w1); down(r1,w0); any(r0)}, ten operations a word with a solid data
-background. The sequencer broadcasts one address of 11 bits, and each collar
-acts only on addresses below its depth. Each macro thus sees the complete
-algorithm in the right order. The run takes 10 × 2,048 = 20,480 operation
-cycles plus a planned overhead of at most 32, about 20,500 cycles, against the
-budget of 45,000, which leaves 24,500.
+A write of CONTROL.BIST_START starts BIST when the block is idle, BIST is not
+running and test_mode is low. All 24 macros run March C- in parallel, which is
+{any(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); any(r0)}, ten
+operations a word with a solid data background. The sequencer broadcasts one
+address of 11 bits, and each collar acts only on addresses below its depth.
+Each macro thus sees the complete algorithm in the right order. The run takes
+10 × 2,048 = 20,480 operation cycles and 6 more, 20,486 cycles as BIST_CYCLES
+reads it, against the budget of 45,000.
 
 Each collar registers the BIST side, and the broadcast adds nothing to the
 functional path except one 2:1 multiplexer at each of the 2,050 macro inputs.
 The BIST register and the multiplexer give 43 ps at FF against 63 ps of need
 (55 ps of macro hold and 8 ps of uncertainty). Hold padding therefore goes on
-the BIST branch ahead of the multiplexer, and it is counted in the estimate of
-jbd_bist.
-Each collar compares the read data as it returns, and a mismatch sets that
-macro's sticky fail flag. Busy, done, the per-macro flags and the run's cycle
-count are readable. BIST overwrites the contents of all macros.
+the BIST branch ahead of the multiplexer, and it is counted in the collars'
+cells. Each collar compares the read data as it returns, and a mismatch sets
+that macro's sticky fail flag. The flags are cleared when BIST starts and are
+valid once BIST_STATUS shows done. BIST overwrites the contents of all macros.
 
 Scan
 ----
@@ -566,16 +703,15 @@ chains by placement, with the longest chain at most 2% longer than the
 shortest. A chain that changes clock domain gets a lockup latch at the change.
 The reset synchronizer flops stay out of the chains, and test_mode bypasses
 them. Clock gates are held open by test_mode through their SE pins. The chain
-length is the scan flop count divided by 12, which the first synthesis gives.
+length is the scan flop count divided by 12.
 
 Floorplan
 =========
 
 The core is sized at 53% utilization with macros counted. The 24 macros take
-43,271 um\ :sup:`2`, and the cells are estimated at 5,300 um\ :sup:`2`, so the
-core is (43,271 + 5,300) / 0.53 = 91,644 um\ :sup:`2`, for example 290 um by
-316 um (aspect 1.09). The first synthesis fixes the cell area, and the outline
-is then fixed at RTL freeze.
+43,271 um\ :sup:`2`, and the first synthesis gives 13,640 um\ :sup:`2` of
+cells, so the core is (43,271 + 13,640) / 0.53 = 107,379 um\ :sup:`2`, about
+299 um by 359 um at aspect 1.2. The outline is fixed at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -602,12 +738,12 @@ is then fixed at RTL freeze.
        compositor, sym_bank0 to 3, sym_dir, line0 to 5
      - 358 ps inside the block for the page port
 
-The eight context banks are 162.6 um wide together, which leaves about 127 um
-of a 290 um core for the four pin channels and the band's halos. Above the band
-316 - 167 = 149 um remain, less than an aux bank on top of a symbol bank
-(2 × 84 um), and those two groups sit side by side. Macros are placed by a
-script that finds them by master name, with halos and channels sized from
-their pin counts.
+The eight context banks are 162.6 um wide together, which leaves about 136 um
+of a 299 um core for the four pin channels and the band's halos. Above the band
+359 - 167 = 192 um remain. The line buffers sit in the north-west under the
+port strip, the aux banks under them, and the symbol banks east of the aux
+banks. Macros are placed by a script that finds them by master name, with
+halos and channels sized from their pin counts.
 
 .. list-table::
    :header-rows: 1
@@ -659,10 +795,12 @@ port registers must be clocked within the sign-off allowance of that mean.
      - 1,880 ps
 
 The 358 ps of the page port hold only a flop's clock-to-output or setup and a
-buffer. Each ``pm_`` input therefore goes straight into a flop of the register
-strip, and each ``pm_`` output comes straight from one. The valid and ready
-signals of each channel pass through a two-entry skid buffer in that strip. The
-318 pins of the north edge get about 0.9 um of edge each.
+gate. Each ``pm_`` input therefore goes straight into a flop of the register
+strip, and each ``pm_`` output comes straight from one, except that a valid
+or ready output passes one AND gate that masks it with the reset. The ready
+inputs reach only the enables of the output registers of the two-entry skid
+buffers (jbd_skid_buffer) in that strip. The 318 pins of the north edge get
+about 0.9 um of edge each.
 
 The context read has two budgets of its own. The address from T-3 to the macro
 pins, through the hash and the collar multiplexer, has 1,111 - 33 - 55 = 1,023
@@ -683,59 +821,35 @@ that a macro and the registers around it share insertion delay, and the clock
 gates sit at the roots of their units' subtrees. clk_reg has a small tree of its
 own in the south-west corner.
 
-Planned figures
-===============
+Known weaknesses
+================
 
-These figures rest on logic still being designed. When the design or a run
-gives a figure, its value replaces the planned one here and wherever the
-figure is used above.
+These are open items of the design as built:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 50 25 25
+- The 16,000-cycle line limit holds for the measured content but not for all
+  content, because a line that keeps one bank pair busy reaches the worst
+  case of the `Stall bound`_.
+- A text region reaches one segment a cycle only at low page-memory latency
+  (`Text-region rate`_).
+- The block has about twice its estimated cells (`Cells`_).
+- IAID decodes symbol code lengths up to 8 bits, which covers the 256
+  directory entries, and a larger SBSYMCODELEN is not refused.
+- aux_bank0, aux_bank1 and aux_bank3 hold no contexts, and refinement contexts
+  share the generic banks.
 
-   * - Figure
-     - Planned
-     - Measured by
-   * - write-back buffer depth
-     - 12 entries, 7 usable
-     - RTL
-   * - write-back bubbles on a workload line
-     - at most 400
-     - workload run
-   * - pipeline fill and row turn-around
-     - 8 cycles a row
-     - workload run
-   * - bank-pair and word mapping
-     - as given above
-     - RTL
-   * - context clearing at region start
-     - 2,048, 256, 32, 128, 60 cycles
-     - REGION_CYCLES
-   * - typical-row copy
-     - 225 cycles a full row
-     - generic run
-   * - reference prefetch distance
-     - two rows
-     - RTL
-   * - strip-cache organisation
-     - 512 entries, direct-mapped, 256 cycles to clear, 512 to flush
-     - RTL
-   * - BIST overhead beyond 20,480 cycles
-     - at most 32
-     - BIST_CYCLES
-   * - cell area
-     - 5,300 um\ :sup:`2`
-     - first synthesis
-   * - scan chain length
-     - scan flops / 12
-     - scan insertion
-   * - code-stream input FIFO
-     - 8 beats
-     - RTL
-   * - register access, reg_req to reg_ack
-     - at most 8 clk_reg cycles
-     - testbench
-   * - interrupt outputs after a register-domain reset
-     - within 4 clk_reg cycles
-     - resets run
+Known differences
+-----------------
+
+The reference model differs from the RTL in the following cases, and the RTL's
+behaviour given in this specification and in *logbook-jbd interface* is the
+specification:
+
+- The model places new symbols from entry SDNUMINSYMS, and the RTL after all
+  entries in use.
+- After a dictionary overflow the model keeps the entries decoded before it,
+  and the RTL restores the store and directory.
+- After a text-region error the model draws every instance decoded before the
+  error and leaves out the REPLACE fill, while the RTL fills the region before
+  its first segment and drops the instances not yet emitted.
+- The model refuses MMR only for generic regions, and it does not refuse a
+  refinement template field of 2 or 3.
