@@ -310,7 +310,7 @@ Packet boundaries are kept as follows:
      - done or error is reported at once, and the rest of the packet is then
        discarded through its cs_tlast beat, or nothing if that beat was
        already taken, also when it was taken in the cycle of the request
-   * - region refused at START (codes 0x01 to 0x0A)
+   * - region refused at START (codes 0x01 to 0x0B)
      - nothing is taken, and the packet stays at the port for STREAM_FLUSH or
        a corrected START
    * - STREAM_FLUSH while idle
@@ -694,7 +694,7 @@ together with the SBHUFFFS, SBHUFFDS and SBHUFFDT tables.
 Error codes
 ===========
 
-Codes 0x01 to 0x0A are found at START and consume no stream data. When
+Codes 0x01 to 0x0B are found at START and consume no stream data. When
 several settings are refused, the lowest code is reported. The AT check
 (0x02) applies to generic regions and dictionaries, and the size and operator
 checks (0x08 and 0x09) to every region type except dictionaries. The other
@@ -730,6 +730,9 @@ codes arise while decoding, and an arithmetic-coded region never raises 0x14.
      - text-region composition not supported (the page operator is not
        REPLACE and not equal to SBCOMBOP in OR or XOR with SBDEFPIXEL 0, or
        in AND with SBDEFPIXEL 1)
+   * - 0x0B
+     - refinement region with a nonzero GRREFERENCEDX or GRREFERENCEDY (T.88,
+       7.4.7.5 sets both to 0 for a refinement region segment)
    * - 0x10
      - dictionary overflow, a new symbol would need the 257th directory entry
        or the 1,025th store word

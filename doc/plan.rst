@@ -38,7 +38,7 @@ region type.
      - GRTEMPLATE 0 and 1, TPGRON, reference read from the page, GRAT1 in
        refined rows y-1 to y, GRAT2 in reference rows y-1 to y+1
      - a template field of 2 or 3, any other GRAT position, or one more than
-       127 pixels to either side (0x03)
+       127 pixels to either side (0x03), a nonzero reference offset (0x0B)
    * - Symbol dictionary
      - SDHUFF 0 with SDREFAGG 0, bitmaps into the dictionary store
      - SDHUFF 1 (0x04), SDREFAGG 1 (0x05)
@@ -190,7 +190,7 @@ Region flow
 
 START is taken only when the block is idle and BIST is not running.
 jbd_region_control then checks the parameters and refuses the region with codes
-0x01 to 0x0A before anything else happens. An accepted region sets STATUS.busy
+0x01 to 0x0B before anything else happens. An accepted region sets STATUS.busy
 and waits until the stream input is idle, with no discard or flush in
 progress, and then starts the stream at the next packet. An arithmetic-coded
 region clears all context banks (every state to index 0 and MPS 0), which takes

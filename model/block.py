@@ -51,6 +51,7 @@ ERR_TRANSPOSED = 0x07
 ERR_REGION_SIZE = 0x08
 ERR_OPERATOR = 0x09
 ERR_TEXT_COMPOSITION = 0x0A
+ERR_REFERENCE_OFFSET = 0x0B
 ERR_DICTIONARY_OVERFLOW = 0x10
 ERR_SYMBOL_SIZE = 0x11
 ERR_HUFFMAN_CODE = 0x12
@@ -137,12 +138,14 @@ def at_refused(dx, dy):
 def refusal(params):
     """Error code of a region refused at START, or 0."""
     kind = params.region_type
-    if kind == GENERIC and params.mmr:
+    if params.mmr:
         return ERR_MMR
     if kind in (GENERIC, DICTIONARY):
         for dx, dy in params.at[:AT_COUNT[params.template]]:
             if at_refused(dx, dy):
                 return ERR_AT_POSITION
+    if kind == REFINEMENT and params.template > 1:
+        return ERR_GRAT_POSITION
     if kind == REFINEMENT and params.template == 0:
         (dx1, dy1), (dx2, dy2) = params.at[0], params.at[1]
         if dy1 not in (-1, 0) or abs(dx1) > 127 or dy2 not in (-1, 0, 1) or abs(dx2) > 127:
@@ -165,6 +168,8 @@ def refusal(params):
             return ERR_OPERATOR
         if not text_composition_supported(params.page_op, params.combine_op, params.default_pixel):
             return ERR_TEXT_COMPOSITION
+    if kind == REFINEMENT and (params.reference_dx or params.reference_dy):
+        return ERR_REFERENCE_OFFSET
     return 0
 
 

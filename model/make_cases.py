@@ -266,6 +266,8 @@ def case_errors():
          block.ERR_GRAT_POSITION),
         ("GRAT2 dx -128", refinement_registers(24, 3, 8, 2, 0, [(-1, -1), (-128, 0)]),
          block.ERR_GRAT_POSITION),
+        ("reference offset", refinement_registers(24, 3, 8, 2, 1, [], offset=(3, 0)),
+         block.ERR_REFERENCE_OFFSET),
         ("SDHUFF", dictionary_registers(2, 2, huffman_flag=1), block.ERR_DICTIONARY_HUFFMAN),
         ("SDREFAGG", dictionary_registers(2, 2, refine=1), block.ERR_REFINEMENT_AGGREGATE),
         ("SBREFINE", text_registers(40, 10, 0, 0, 1, 1, refine=1), block.ERR_TEXT_REFINEMENT),

@@ -46,6 +46,7 @@ package jbd_pkg;
   localparam logic [7:0] ERR_REGION_SIZE = 8'h08;
   localparam logic [7:0] ERR_OPERATOR = 8'h09;
   localparam logic [7:0] ERR_TEXT_COMPOSITION = 8'h0A;
+  localparam logic [7:0] ERR_REFERENCE_OFFSET = 8'h0B;
   localparam logic [7:0] ERR_DICTIONARY_OVERFLOW = 8'h10;
   localparam logic [7:0] ERR_SYMBOL_SIZE = 8'h11;
   localparam logic [7:0] ERR_HUFFMAN_CODE = 8'h12;

@@ -153,6 +153,8 @@ module jbd_region_control
       check_code = ERR_OPERATOR;
     end else if (text & ~composition_ok) begin
       check_code = ERR_TEXT_COMPOSITION;
+    end else if ((params.region_type == REGION_REFINEMENT) & ((params.reference_dx != 16'd0) | (params.reference_dy != 16'd0))) begin
+      check_code = ERR_REFERENCE_OFFSET;
     end else begin
       check_code = ERR_NONE;
     end
