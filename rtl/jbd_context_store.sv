@@ -386,6 +386,14 @@ module jbd_context_store (
     end
   end
 
+  // place the decided state in its auxiliary word
+  logic [127:0] decided_aux_word;
+
+  always_comb begin
+    decided_aux_word = d_aux_word & ~(128'hFF << {d_aux_address[3:0], 3'b000});
+    decided_aux_word = decided_aux_word | (128'(decided_state) << {d_aux_address[3:0], 3'b000});
+  end
+
   // record the decision and its update
   always_ff @(posedge clk) begin
     if (reset || clear_start || abort) begin
@@ -414,8 +422,7 @@ module jbd_context_store (
         update_context_word <= d_context_word;
         update_aux_bank <= d_aux_address[13:12];
         update_aux_word_address <= d_aux_address[11:4];
-        update_aux_word <= d_aux_word;
-        update_aux_word[{d_aux_address[3:0], 3'b000} +: 8] <= {1'b0, decided_state};
+        update_aux_word <= decided_aux_word;
       end
     end
   end
@@ -428,6 +435,17 @@ module jbd_context_store (
   logic free_found;
 
   assign merge_now = update_valid && !update_aux;
+
+  // form the merged and the newly allocated word
+  logic [27:0] merged_word;
+  logic [27:0] allocated_word;
+
+  always_comb begin
+    merged_word = entry_data[merge_entry] & ~(28'h7F << (7 * update_slot));
+    merged_word = merged_word | (28'(update_state) << (7 * update_slot));
+    allocated_word = update_context_word & ~(28'h7F << (7 * update_slot));
+    allocated_word = allocated_word | (28'(update_state) << (7 * update_slot));
+  end
 
   always_comb begin
     merge_hit = 1'b0;
@@ -469,14 +487,13 @@ module jbd_context_store (
       if (merge_now && merge_hit) begin
         entry_valid[merge_entry] <= 1'b1;
         entry_fresh[merge_entry] <= 2'd2;
-        entry_data[merge_entry][7 * int'(update_slot) +: 7] <= update_state;
+        entry_data[merge_entry] <= merged_word;
       end else if (merge_now && free_found) begin
         entry_valid[free_entry] <= 1'b1;
         entry_fresh[free_entry] <= 2'd2;
         entry_bank[free_entry] <= update_bank;
         entry_word[free_entry] <= update_word;
-        entry_data[free_entry] <= update_context_word;
-        entry_data[free_entry][7 * int'(update_slot) +: 7] <= update_state;
+        entry_data[free_entry] <= allocated_word;
       end
     end
   end
