@@ -1,0 +1,66 @@
+# logbook-jbd on ORFS, ASAP7
+
+export DESIGN_NAME = jbd_top
+export DESIGN_NICKNAME = jbd
+export PLATFORM = asap7
+
+export JBD_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export JBD_FLOW = $(JBD_ROOT)/flow
+
+# sources
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(JBD_ROOT)/rtl/jbd_pkg.sv \
+  $(filter-out %/jbd_pkg.sv,$(sort $(wildcard $(JBD_ROOT)/rtl/*.sv)))
+export SDC_FILE = $(JBD_FLOW)/jbd_flow.sdc
+export JBD_SDC = $(SDC_FILE)
+
+# macros
+JBD_MACROS = fakeram7_2048x39 fakeram_256x128 fakeram_256x64 fakeram7_256x34 fakeram7_256x32
+export ADDITIONAL_LEFS = $(foreach m,$(JBD_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(JBD_MACROS),$(LIB_DIR)/$(m).lib)
+
+# corners: map at the slow corner, repair at both
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+export SYNTH_HIER_SEPARATOR = /
+
+# floorplan
+export CORE_UTILIZATION ?= 53
+export CORE_ASPECT_RATIO = 1.2
+export CORE_MARGIN = 2
+export PRE_FLOORPLAN_TCL = $(JBD_FLOW)/scan_swap.tcl
+export IO_CONSTRAINTS = $(JBD_FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(JBD_FLOW)/macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(JBD_FLOW)/pdn.tcl
+export LAYER_PARASITICS_FILE = $(JBD_FLOW)/layer_rc.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+# Timing-driven global placement repairs the whole netlist virtually at each
+# overflow step, which took over ten minutes a step at this size; timing is
+# repaired in the resize step instead.
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(JBD_FLOW)/scan_stitch.tcl
+
+# clock tree
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(JBD_FLOW)/pre_cts.tcl
+export POST_CTS_TCL = $(JBD_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+

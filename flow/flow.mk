@@ -1,0 +1,54 @@
+# Implementation flow
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_CORES ?= 4
+FLOW_WORK = $(CURDIR)/build/flow
+
+# The platform sets DONT_USE_CELLS with '=', so the list goes on the command
+# line. DFFHQx4 has no scan twin, so synthesis must not map flops to it.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_*
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/jbd/base
+OPENROAD_BATCH = openroad -exit -no_init -threads $(FLOW_CORES)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+.PHONY: flow-synth flow-floorplan flow-place-global flow-check flow-place flow-cts flow-route flow-finish flow-image flow-clean
+
+flow-synth:
+	$(ORFS) synth
+
+flow-floorplan:
+	$(ORFS) floorplan
+
+flow-place-global:
+	$(ORFS) 3_3_place_gp
+
+# CI: the flow through global placement, its gates, and the floorplan targets
+flow-check: flow-place-global
+	JBD_ROOT=$(CURDIR) JBD_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb $(OPENROAD_BATCH) flow/gate.tcl
+	JBD_ROOT=$(CURDIR) JBD_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb $(OPENROAD_BATCH) scripts/check_floorplan.tcl
+
+flow-place:
+	$(ORFS) place
+
+flow-cts:
+	$(ORFS) cts
+
+flow-route:
+	$(ORFS) route
+
+flow-finish:
+	$(ORFS) finish
+
+# layout picture of a stage's database, with and without the supply mesh
+FLOW_IMAGE_STAGE ?= 3_3_place_gp
+flow-image:
+	JBD_ODB=$(FLOW_RESULTS)/$(FLOW_IMAGE_STAGE).odb JBD_IMAGE=$(FLOW_WORK)/$(FLOW_IMAGE_STAGE).png \
+	  JBD_GRID_IMAGE=$(FLOW_WORK)/$(FLOW_IMAGE_STAGE)_grid.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -exit flow/layout_image.tcl
+
+flow-clean:
+	rm -rf $(FLOW_WORK)

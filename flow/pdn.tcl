@@ -1,0 +1,42 @@
+# Power grid
+
+# connect supplies
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Power runs only on the M1 and M2 rails and an M8 and M9 mesh, so that M3 to
+# M7 stay free for signals. Rails and the macros' M4 pins reach the mesh
+# through via stacks.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+# cell rails
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+# mesh
+# Each M8 strap lies exactly over a rail of its own net, so the stacks from
+# the rails beside it pass clear of it. The M9 pitch is under the narrowest
+# channel between macros, so every rail segment meets straps of both nets.
+add_pdn_stripe -grid core -layer M8 -width 0.08 -spacing 5.59 -pitch 11.34 -offset 0.095
+add_pdn_stripe -grid core -layer M9 -width 0.5 -spacing 2.74 -pitch 6.48 -offset 1.0
+
+# stack vias
+# The cut pitches keep the V6 and V8 arrays at the spacing that the rule deck
+# wants, which pdngen's defaults do not.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# macros
+set macro_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_masters [[$inst getMaster] getName]
+    }
+}
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells [lsort -unique $macro_masters] \
+    -halo {2 2 2 2}
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch 0.078
