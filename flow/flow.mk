@@ -20,10 +20,12 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 flow-synth:
 	$(ORFS) synth
 
-flow-floorplan:
+# Each stage is made on its own: ORFS has no rule for the floorplan's SDC, which
+# the floorplan step writes beside its database.
+flow-floorplan: flow-synth
 	$(ORFS) floorplan
 
-flow-place-global:
+flow-place-global: flow-floorplan
 	$(ORFS) 3_3_place_gp
 
 # CI: the flow through global placement, its gates, and the floorplan targets
@@ -31,16 +33,16 @@ flow-check: flow-place-global
 	JBD_ROOT=$(CURDIR) JBD_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb $(OPENROAD_BATCH) flow/gate.tcl
 	JBD_ROOT=$(CURDIR) JBD_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb $(OPENROAD_BATCH) scripts/check_floorplan.tcl
 
-flow-place:
+flow-place: flow-place-global
 	$(ORFS) place
 
-flow-cts:
+flow-cts: flow-place
 	$(ORFS) cts
 
-flow-route:
+flow-route: flow-cts
 	$(ORFS) route
 
-flow-finish:
+flow-finish: flow-route
 	$(ORFS) finish
 
 # layout picture of a stage's database, with and without the supply mesh
