@@ -35,3 +35,8 @@ set_output_delay {*}[at_mean_arrival clk_core] -min 0 $scan_outputs
 # register, and scan_out only repeats the last flop of a chain, so it keeps
 # its hold check and drops setup.
 set_false_path -setup -to $scan_outputs
+
+# With scan_en low every scan flop selects D, so scan_in reaches SI pins that
+# capture nothing in this mode. The SI setup checks are dropped and their hold
+# checks kept.
+set_false_path -setup -from $scan_inputs
