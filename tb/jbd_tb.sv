@@ -1049,6 +1049,55 @@ module jbd_tb;
     end
   endtask
 
+  // Clear the dictionary store while busy and while idle
+  // A generic region that waits for its packet keeps the block busy, so the clear
+  // written then must leave the store as it was.
+  task automatic dictionary_clear_checks();
+    logic [31:0] kept;
+    logic [31:0] status;
+    int first;
+    int next;
+
+    note("DICTIONARY_CLEAR while busy and while idle");
+    register_read(REG_DICTIONARY_STATUS, kept);
+    if (kept[8:0] == 0 || kept[26:16] == 0) begin
+      fail($sformatf("DICTIONARY_STATUS 0x%08h after the dictionary case, expected a filled store",
+                     kept));
+    end
+
+    // clear while busy
+    scratch_region(32'h0);
+    register_write(REG_CONTROL, 32'h1);
+    wait_core(300);
+    register_expect(REG_STATUS, 32'h1, 32'h7, "busy while waiting for stream data");
+    register_write(REG_CONTROL, 32'h8);
+    register_expect(REG_DICTIONARY_STATUS, kept, '1, "store kept after DICTIONARY_CLEAR while busy");
+    scratch_stream();
+    wait_done(100000);
+    finish_stream();
+    register_expect(REG_DICTIONARY_STATUS, kept, '1, "store kept after the busy region");
+
+    // clear while idle
+    register_write(REG_CONTROL, 32'h8);
+    register_expect(REG_DICTIONARY_STATUS, 32'h0, '1, "store empty after DICTIONARY_CLEAR while idle");
+    register_read(REG_STATUS, status);
+    if (status[0]) fail($sformatf("STATUS 0x%08h busy after DICTIONARY_CLEAR", status));
+
+    // Replay the case after its own leading clear, so that its first dictionary
+    // relies on the clear above to start from entry 0 and store word 0.
+    load_case("dictionary");
+    first = 0;
+    while (first < 16 && !(program_words[first][63:56] == 8'h01
+                           && program_words[first][43:32] == REG_CONTROL
+                           && program_words[first][3])) begin
+      first++;
+    end
+    if (first == 16) fail("dictionary case has no leading DICTIONARY_CLEAR");
+    register_write(REG_IRQ_ENABLE, 32'h3);
+    run_program(first + 1, 1'b0, next);
+    note("dictionary case decoded again on the store emptied while idle");
+  endtask
+
   // Check status, interrupt status and enables
   task automatic interrupt_checks();
     logic [31:0] status;
@@ -1165,6 +1214,7 @@ module jbd_tb;
       "dictionary": begin
         configure_channels(30, 1, 1, 1, 1, 3);
         run_case("dictionary", 1'b1);
+        dictionary_clear_checks();
         run_case("dictionary_export", 1'b1);
       end
       "text_arith": begin
