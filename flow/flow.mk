@@ -10,7 +10,7 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_*
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/jbd/base
 OPENROAD_BATCH = openroad -exit -no_init -threads $(FLOW_CORES)
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
@@ -20,8 +20,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 flow-synth:
 	$(ORFS) synth
 
-# Each stage is made on its own: ORFS has no rule for the floorplan's SDC, which
-# the floorplan step writes beside its database.
+# Each stage is made on its own and ORFS runs serially: it has no rule for the
+# floorplan's SDC, which the floorplan step writes beside its database, so a
+# parallel make looks for that file before the step has written it.
 flow-floorplan: flow-synth
 	$(ORFS) floorplan
 
