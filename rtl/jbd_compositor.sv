@@ -56,6 +56,16 @@ module jbd_compositor
     range_mask = ({128{1'b1}} << low) & ~({128{1'b1}} << high);
   endfunction
 
+  function automatic logic [17:0] stride_multiple(input logic [1:0] digit, input logic [15:0] stride,
+                                                  input logic [17:0] triple);
+    case (digit)
+      2'd0: stride_multiple = 18'd0;
+      2'd1: stride_multiple = {2'd0, stride};
+      2'd2: stride_multiple = {1'b0, stride, 1'b0};
+      default: stride_multiple = triple;
+    endcase
+  endfunction
+
   function automatic logic [127:0] rotate_left(input logic [127:0] value, input logic [6:0] amount,
                                                input int first, input int last);
     rotate_left = value;
@@ -70,7 +80,13 @@ module jbd_compositor
   logic replace_mode;
   logic inverted_mode;
   logic xor_mode;
+  logic and_mode;
   logic [2:0] evict_op;
+  logic [15:0] region_x;
+  logic [15:0] region_width;
+  logic [15:0] region_height;
+  logic [15:0] page_stride;
+  logic [17:0] stride_triple;
   logic [8:0] cache_index;
   logic pipe_move;
   logic pipe_empty;
@@ -165,6 +181,7 @@ module jbd_compositor
   logic [127:0] m_entry_data;
   logic m_entry_valid;
   logic [27:0] m_entry_addr;
+  logic [1:0] m_bank_hit;
   logic m_hit;
   logic [127:0] m_base;
   logic [127:0] m_merged;
@@ -188,18 +205,43 @@ module jbd_compositor
   // choose delta form
   // AND and XNOR keep the inverted glyph inside its clip range, so every
   // operator composes with OR or XOR on a zero entry. AND writes back the
-  // complement of its delta.
-  assign replace_mode = params.combine_op == OP_REPLACE;
-  assign inverted_mode = params.combine_op == OP_AND || params.combine_op == OP_XNOR;
-  assign xor_mode = params.combine_op == OP_XOR || params.combine_op == OP_XNOR;
+  // complement of its delta. The settings are held from page_start, so the
+  // register file stays off the segment pipeline.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      replace_mode <= 1'b0;
+      inverted_mode <= 1'b0;
+      xor_mode <= 1'b0;
+      and_mode <= 1'b0;
+      evict_op <= OP_OR;
+    end else if (page_start) begin
+      replace_mode <= params.combine_op == OP_REPLACE;
+      inverted_mode <= params.combine_op == OP_AND || params.combine_op == OP_XNOR;
+      xor_mode <= params.combine_op == OP_XOR || params.combine_op == OP_XNOR;
+      and_mode <= params.combine_op == OP_AND;
+      case (params.combine_op)
+        OP_AND: evict_op <= OP_AND;
+        OP_XOR: evict_op <= OP_XOR;
+        OP_XNOR: evict_op <= OP_XOR;
+        default: evict_op <= OP_OR;
+      endcase
+    end
+  end
 
-  always_comb begin
-    case (params.combine_op)
-      OP_AND: evict_op = OP_AND;
-      OP_XOR: evict_op = OP_XOR;
-      OP_XNOR: evict_op = OP_XOR;
-      default: evict_op = OP_OR;
-    endcase
+  // hold the region geometry
+  always_ff @(posedge clk) begin
+    if (page_start) begin
+      region_x <= params.x;
+      region_width <= params.width;
+      region_height <= params.height;
+      page_stride <= params.page_stride;
+    end
+  end
+
+  // form three times the stride for the row product
+  // It settles a cycle after page_start, long before the cache clear ends.
+  always_ff @(posedge clk) begin
+    stride_triple <= {2'd0, page_stride} + {1'b0, page_stride, 1'b0};
   end
 
   // region sequence
@@ -306,9 +348,9 @@ module jbd_compositor
       s2_pixels <= s1_pixels;
       s2_count <= s1_count;
       s2_row <= s1_y[8:0];
-      s2_row_ok <= !s1_y[16] && s1_y[15:0] < params.height;
-      s2_page_x <= {2'd0, params.x} + {s1_x[16], s1_x};
-      s2_room <= {2'd0, params.width} - {s1_x[16], s1_x};
+      s2_row_ok <= !s1_y[16] && s1_y[15:0] < region_height;
+      s2_page_x <= {2'd0, region_x} + {s1_x[16], s1_x};
+      s2_room <= {2'd0, region_width} - {s1_x[16], s1_x};
       if (!s1_x[16]) begin
         s2_low <= 8'd0;
       end else if (s1_x < 17'h1FF80) begin
@@ -317,10 +359,8 @@ module jbd_compositor
         s2_low <= 8'(17'd0 - s1_x);
       end
       for (int k = 0; k < 4; k++) begin
-        s2_terms[k] <= (s1_y[4*k] ? {4'd0, params.page_stride} : 20'd0) +
-                       (s1_y[4*k+1] ? {3'd0, params.page_stride, 1'd0} : 20'd0) +
-                       (s1_y[4*k+2] ? {2'd0, params.page_stride, 2'd0} : 20'd0) +
-                       (s1_y[4*k+3] ? {1'd0, params.page_stride, 3'd0} : 20'd0);
+        s2_terms[k] <= {2'd0, stride_multiple(s1_y[4*k+:2], page_stride, stride_triple)} +
+                       {stride_multiple(s1_y[4*k+2+:2], page_stride, stride_triple), 2'd0};
       end
     end
   end
@@ -424,15 +464,21 @@ module jbd_compositor
   assign m_entry_data = {cache_rdata[3*m_bank+1], cache_rdata[3*m_bank]};
   assign m_entry_valid = cache_rdata[3*m_bank+2][28];
   assign m_entry_addr = cache_rdata[3*m_bank+2][27:0];
-  assign m_hit = m_entry_valid && m_entry_addr == m_first_addr;
+
+  // compare both tags before the bank select to shorten the read-data path
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      m_bank_hit[b] = cache_rdata[3*b+2][28] && cache_rdata[3*b+2][27:0] == m_first_addr;
+    end
+  end
+
+  assign m_hit = m_bank_hit[m_bank];
   assign m_base = m_hit ? m_entry_data : 128'd0;
   assign m_merged = xor_mode ? m_base ^ m_first_delta : m_base | m_first_delta;
 
   always_comb begin
-    m_old_update = {m_entry_addr, params.combine_op == OP_AND ? ~m_entry_data : m_entry_data,
-                    7'd0, 8'd128, evict_op};
-    m_first_update = {m_first_addr, params.combine_op == OP_AND ? ~m_merged : m_merged,
-                      7'd0, 8'd128, evict_op};
+    m_old_update = {m_entry_addr, and_mode ? ~m_entry_data : m_entry_data, 7'd0, 8'd128, evict_op};
+    m_first_update = {m_first_addr, and_mode ? ~m_merged : m_merged, 7'd0, 8'd128, evict_op};
     m_push_old = 1'b0;
     push_count = 2'd0;
     push_first = m_old_update;
@@ -513,11 +559,15 @@ module jbd_compositor
     end
   end
 
+  // write both candidates in every merge cycle
+  // The lookup rule leaves at most FIFO_DEPTH - 2 entries whenever the merge
+  // stage is valid, so the two slots at the tail are free. Writing them
+  // without push_count keeps the tag compare off the FIFO enables.
   always_ff @(posedge clk) begin
     for (int i = 0; i < FIFO_DEPTH; i++) begin
-      if (push_count != 2'd0 && fifo_tail == 3'(i)) begin
+      if (m_valid && fifo_tail == 3'(i)) begin
         fifo_entry[i] <= push_first;
-      end else if (push_count == 2'd2 && fifo_next_tail == 3'(i)) begin
+      end else if (m_valid && fifo_next_tail == 3'(i)) begin
         fifo_entry[i] <= push_second;
       end
     end

@@ -433,6 +433,7 @@ module jbd_context_store (
   logic [3:0] merge_entry;
   logic [3:0] free_entry;
   logic free_found;
+  logic [ENTRIES-1:0] merge_match;
 
   assign merge_now = update_valid && !update_aux;
 
@@ -453,7 +454,7 @@ module jbd_context_store (
     free_found = 1'b0;
     free_entry = '0;
     for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (entry_valid[e] && (entry_bank[e] == update_bank) && (entry_word[e] == update_word)) begin
+      if (merge_match[e]) begin
         merge_hit = 1'b1;
         merge_entry = 4'(e);
       end
@@ -461,6 +462,40 @@ module jbd_context_store (
         free_found = 1'b1;
         free_entry = 4'(e);
       end
+    end
+  end
+
+  // find the entry of the next update a cycle ahead
+  // The match is taken against the entries as they will stand after this cycle's drains
+  // and merge, so the merge itself starts from a register instead of twelve compares.
+  logic [ENTRIES-1:0] match_next;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      logic merge_here;
+      logic allocate_here;
+      logic valid_next;
+      logic [2:0] bank_next;
+      logic [10:0] word_next;
+      logic same_as_decided;
+      logic same_as_update;
+
+      merge_here = merge_now && merge_hit && (merge_entry == 4'(e));
+      allocate_here = merge_now && !merge_hit && free_found && (free_entry == 4'(e));
+      valid_next = (entry_valid[e] && !drained[e]) || merge_here || allocate_here;
+      bank_next = allocate_here ? update_bank : entry_bank[e];
+      word_next = allocate_here ? update_word : entry_word[e];
+      same_as_decided = (bank_next == {d_pair, d_late[2]}) && (word_next == d_word);
+      same_as_update = (bank_next == update_bank) && (word_next == update_word);
+      match_next[e] = valid_next && (decided ? same_as_decided : same_as_update);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || clear_start || abort) begin
+      merge_match <= '0;
+    end else begin
+      merge_match <= match_next;
     end
   end
 

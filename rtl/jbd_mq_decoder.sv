@@ -56,7 +56,6 @@ module jbd_mq_decoder (
   // decision-stage candidates
   bundle_t candidate [2];
   bundle_t last_bundle;
-  logic [1:0] current_match;
 
   // look up both select-stage candidates
   bundle_t lookup [2];
@@ -77,24 +76,6 @@ module jbd_mq_decoder (
       .next_lps(lookup[c].next_lps),
       .switch_mps(lookup[c].switch_mps)
     );
-  end
-
-  // register candidates, taking the last decided state on a match
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      candidate[0] <= '0;
-      candidate[1] <= '0;
-      current_match <= '0;
-    end else if (select_load) begin
-      for (int c = 0; c < 2; c++) begin
-        if (candidate_last_match[c]) begin
-          candidate[c] <= last_bundle;
-        end else begin
-          candidate[c] <= lookup[c];
-        end
-      end
-      current_match <= candidate_current_match;
-    end
   end
 
   // byte feed
@@ -152,123 +133,184 @@ module jbd_mq_decoder (
     borrow_from = {48{1'b1}} << (6'd32 - code_bits);
   end
 
-  // pick the candidate by the late pixel and the bypass match; both selects are registers
+  // options: both candidates and the last decided state
   bundle_t option [3];
-  logic [1:0] pick;
-  bundle_t picked;
 
   assign option[0] = candidate[0];
   assign option[1] = candidate[1];
   assign option[2] = last_bundle;
-  assign pick = current_match[decide_late] ? 2'd2 : {1'b0, decide_late};
-  assign picked = option[pick];
 
-  // interval arithmetic
-  logic [15:0] reduced;
-  logic [16:0] difference;
-  logic lps_path;
-  logic exchange;
-  logic renormalize;
-  logic picked_to_lps;
-  logic picked_to_mps;
+  // look up the following states of both candidates
+  bundle_t option_mps [2];
+  bundle_t option_lps [2];
+
+  for (genvar o = 0; o < 2; o++) begin : g_following
+    assign option_mps[o].index = option[o].next_mps;
+    assign option_mps[o].mps = option[o].mps;
+    assign option_lps[o].index = option[o].next_lps;
+    assign option_lps[o].mps = option[o].mps ^ option[o].switch_mps;
+
+    jbd_mq_state_table u_following_mps (
+      .index(option[o].next_mps),
+      .qe(option_mps[o].qe),
+      .qe_normalized(option_mps[o].qe_normalized),
+      .shift(option_mps[o].shift),
+      .next_mps(option_mps[o].next_mps),
+      .next_lps(option_mps[o].next_lps),
+      .switch_mps(option_mps[o].switch_mps)
+    );
+
+    jbd_mq_state_table u_following_lps (
+      .index(option[o].next_lps),
+      .qe(option_lps[o].qe),
+      .qe_normalized(option_lps[o].qe_normalized),
+      .shift(option_lps[o].shift),
+      .next_mps(option_lps[o].next_mps),
+      .next_lps(option_lps[o].next_lps),
+      .switch_mps(option_lps[o].switch_mps)
+    );
+  end
+
+  // decide for both values of the late pixel
+  // Each side runs the interval datapath on its own candidate, so the late pixel drives
+  // only the final selects below.
+  logic [47:0] code_merged;
+  logic [1:0] side_decision;
+  logic [1:0] side_changed;
+  logic [1:0][15:0] side_interval;
+  logic [1:0][3:0] side_shift;
+  logic [1:0][47:0] side_code;
+  bundle_t side_next [2];
+
+  assign code_merged = code | chunk_placed;
+
+  for (genvar side = 0; side < 2; side++) begin : g_side
+    bundle_t picked;
+    logic [15:0] reduced;
+    logic [16:0] difference;
+    logic lps_path;
+    logic exchange;
+    logic renormalize;
+    logic outcome;
+    logic to_lps;
+    logic to_mps;
+    logic [15:0] interval_next;
+    logic [3:0] mps_shift;
+    bundle_t following;
+    logic [47:0] code_after_lps;
+    logic [47:0] code_after_mps;
+
+    assign picked = option[side];
+
+    // interval arithmetic
+    assign reduced = interval - picked.qe;
+    assign difference = {1'b0, code[47:32]} + {1'b0, picked.qe} - {1'b0, interval};
+    assign lps_path = !difference[16];
+    assign exchange = {1'b0, interval} < {picked.qe, 1'b0};
+    assign renormalize = !reduced[15];
+    assign mps_shift = renormalize ? (reduced[14] ? 4'd1 : 4'd2) : 4'd0;
+    assign side_shift[side] = lps_path ? picked.shift : mps_shift;
+
+    always_comb begin
+      if (lps_path) begin
+        outcome = exchange ? picked.mps : !picked.mps;
+        to_lps = !exchange;
+        to_mps = exchange;
+        interval_next = picked.qe_normalized;
+      end else if (renormalize) begin
+        outcome = exchange ? !picked.mps : picked.mps;
+        to_lps = exchange;
+        to_mps = !exchange;
+        interval_next = reduced[14] ? {reduced[14:0], 1'b0} : {reduced[13:0], 2'b00};
+      end else begin
+        outcome = picked.mps;
+        to_lps = 1'b0;
+        to_mps = 1'b0;
+        interval_next = reduced;
+      end
+    end
+
+    assign side_decision[side] = outcome;
+    assign side_interval[side] = interval_next;
+    assign side_changed[side] = to_lps || to_mps;
+
+    // shift both outcomes by amounts known early, then choose by the late comparison
+    assign code_after_lps = {difference[15:0], code_merged[31:0]} << picked.shift;
+    assign code_after_mps = code_merged << mps_shift;
+    assign side_code[side] = lps_path ? code_after_lps : code_after_mps;
+
+    // next state of the picked option
+    always_comb begin
+      if (to_lps) begin
+        following = option_lps[side];
+      end else if (to_mps) begin
+        following = option_mps[side];
+      end else begin
+        following = picked;
+      end
+    end
+
+    assign side_next[side] = following;
+  end
+
+  // select by the late pixel
   logic [15:0] next_interval;
-  logic [3:0] mps_shift;
   logic [3:0] picked_shift;
-  logic [3:0] worst_shift;
+  logic [47:0] code_decided;
+  bundle_t next_bundle;
 
-  assign reduced = interval - picked.qe;
-  assign difference = {1'b0, code[47:32]} + {1'b0, picked.qe} - {1'b0, interval};
-  assign lps_path = !difference[16];
-  assign exchange = {1'b0, interval} < {picked.qe, 1'b0};
-  assign renormalize = !reduced[15];
-  assign mps_shift = renormalize ? (reduced[14] ? 4'd1 : 4'd2) : 4'd0;
-  assign picked_shift = lps_path ? picked.shift : mps_shift;
+  assign decision = side_decision[decide_late];
+  assign state_changed = side_changed[decide_late];
+  assign next_interval = side_interval[decide_late];
+  assign picked_shift = side_shift[decide_late];
+  assign code_decided = side_code[decide_late];
+  assign next_bundle = side_next[decide_late];
 
-  always_comb begin
-    if (lps_path) begin
-      decision = exchange ? picked.mps : !picked.mps;
-      picked_to_lps = !exchange;
-      picked_to_mps = exchange;
-      next_interval = picked.qe_normalized;
-    end else if (renormalize) begin
-      decision = exchange ? !picked.mps : picked.mps;
-      picked_to_lps = exchange;
-      picked_to_mps = !exchange;
-      next_interval = reduced[14] ? {reduced[14:0], 1'b0} : {reduced[13:0], 2'b00};
-    end else begin
-      decision = picked.mps;
-      picked_to_lps = 1'b0;
-      picked_to_mps = 1'b0;
-      next_interval = reduced;
+  // register candidates
+  // A candidate whose context is decided in this cycle takes the state that this
+  // decision leaves, and one that matches the last decided context takes that state.
+  // The decision stage then reads its candidates without a bypass select.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      candidate[0] <= '0;
+      candidate[1] <= '0;
+    end else if (select_load) begin
+      for (int c = 0; c < 2; c++) begin
+        if (candidate_current_match[c]) begin
+          candidate[c] <= next_bundle;
+        end else if (candidate_last_match[c]) begin
+          candidate[c] <= last_bundle;
+        end else begin
+          candidate[c] <= lookup[c];
+        end
+      end
     end
   end
 
   // Hold the decision while the code register may lack bits, or a borrow lands. The test
   // takes the largest shift of all three options and ignores this cycle's byte, so it
   // depends on registers only and the stall reaches every stage early in the cycle.
+  // Each option is compared on its own and the results are ORed, which is the same
+  // test as a compare against the largest shift but avoids the chain of maximum stages.
+  logic [2:0] option_short;
+  logic bits_short;
+
   always_comb begin
-    worst_shift = 4'd2;
     for (int o = 0; o < 3; o++) begin
-      if (option[o].shift > worst_shift) begin
-        worst_shift = option[o].shift;
-      end
+      option_short[o] = {2'b00, option[o].shift} > code_bits;
     end
   end
 
+  assign bits_short = (code_bits < 6'd2) || (|option_short);
   assign stall = decide_valid
-    && (!init_shift_done || borrow_pending || borrow_ready || ({2'b00, worst_shift} > code_bits));
+    && (!init_shift_done || borrow_pending || borrow_ready || bits_short);
   assign decided = decide_valid && !stall;
-  assign state_changed = picked_to_lps || picked_to_mps;
-
-  // next state of the picked candidate
-  bundle_t following_mps;
-  bundle_t following_lps;
-  bundle_t next_bundle;
-
-  assign following_mps.index = picked.next_mps;
-  assign following_mps.mps = picked.mps;
-  assign following_lps.index = picked.next_lps;
-  assign following_lps.mps = picked.mps ^ picked.switch_mps;
-
-  jbd_mq_state_table u_following_mps (
-    .index(picked.next_mps),
-    .qe(following_mps.qe),
-    .qe_normalized(following_mps.qe_normalized),
-    .shift(following_mps.shift),
-    .next_mps(following_mps.next_mps),
-    .next_lps(following_mps.next_lps),
-    .switch_mps(following_mps.switch_mps)
-  );
-
-  jbd_mq_state_table u_following_lps (
-    .index(picked.next_lps),
-    .qe(following_lps.qe),
-    .qe_normalized(following_lps.qe_normalized),
-    .shift(following_lps.shift),
-    .next_mps(following_lps.next_mps),
-    .next_lps(following_lps.next_lps),
-    .switch_mps(following_lps.switch_mps)
-  );
-
-  always_comb begin
-    if (picked_to_lps) begin
-      next_bundle = following_lps;
-    end else if (picked_to_mps) begin
-      next_bundle = following_mps;
-    end else begin
-      next_bundle = picked;
-    end
-  end
 
   assign decided_state = {next_bundle.mps, next_bundle.index};
 
   // update interval, code register and byte state
-  logic [47:0] code_merged;
-  logic [47:0] code_decided;
   logic [5:0] bits_after_append;
   logic first_take;
-
-  assign code_merged = code | chunk_placed;
 
   // A stuffed byte of 0x80 to 0x8F carries into bits already held. The code register is
   // then decremented from the bit above that byte over the next two cycles, with the
@@ -281,13 +323,6 @@ module jbd_mq_decoder (
     end
     borrow_flip_next = borrow_mask & ~below;
   end
-  // Shift both outcomes by amounts known early, then choose by the late comparison.
-  logic [47:0] code_after_lps;
-  logic [47:0] code_after_mps;
-
-  assign code_after_lps = {difference[15:0], code_merged[31:0]} << picked.shift;
-  assign code_after_mps = code_merged << mps_shift;
-  assign code_decided = lps_path ? code_after_lps : code_after_mps;
   assign bits_after_append = code_bits + (append_now ? {2'b00, append_length} : 6'd0);
   assign first_take = active && !first_byte_taken && !stream_ended && byte_valid;
   assign byte_take = !start && (first_take || (take_now && append_now));

@@ -198,7 +198,18 @@ module jbd_page_engine
   logic [9:0] fill_word;
   logic [9:0] fill_first_word;
   logic [9:0] fill_last_word;
-  logic [16:0] region_right;
+  logic [7:0] fill_last_high;
+  logic [15:0] last_row;
+  logic [15:0] region_x;
+  logic [15:0] region_width;
+  logic [15:0] page_stride;
+  logic [2:0] page_op;
+  logic page_replace;
+  logic default_pixel;
+  logic [17:0] reference_row_base;
+  logic [17:0] reference_origin;
+  logic [8:0] region_line_words;
+  logic [6:0] region_last_pixels;
 
   // intake
   logic intake_in_valid;
@@ -272,6 +283,7 @@ module jbd_page_engine
 
   // merge signals
   logic [INDEX_BITS-1:0] merge_index;
+  logic [INDEX_BITS-1:0] merge_next_head;
   logic [127:0] merge_result;
 
   // row combiner
@@ -302,6 +314,10 @@ module jbd_page_engine
   logic [17:0] fetch_word_index;
   logic [9:0] fetch_issue_count;
   logic [9:0] fetch_words;
+  logic [9:0] fetch_row_words;
+  logic [17:0] fetch_next_index;
+  logic fetch_word_outside;
+  logic window_pending;
   logic [8:0] fetch_line_words;
   logic fetch_issue_done;
   logic [9:0] window_have;
@@ -313,8 +329,29 @@ module jbd_page_engine
   logic line_write;
   logic [63:0] line_pixels;
 
+  // hold the region settings
+  // Values derived from the registers are formed once at page_start, so the
+  // register file and its adders stay off the per-cycle paths.
+  always_ff @(posedge clk) begin
+    if (page_start) begin
+      fill_first_word <= {1'b0, params.x[15:7]};
+      fill_last_word <= 10'(({1'b0, params.x} + {1'b0, params.width} - 17'd1) >> 7);
+      fill_last_high <= {1'b0, 7'(params.x[6:0] + params.width[6:0] - 7'd1)} + 8'd1;
+      last_row <= params.height - 16'd1;
+      region_x <= params.x;
+      region_width <= params.width;
+      page_stride <= params.page_stride;
+      page_op <= params.page_op;
+      page_replace <= params.page_op == OP_REPLACE;
+      default_pixel <= params.default_pixel;
+      reference_row_base <= {2'd0, params.y} + {{2{params.reference_dy[15]}}, params.reference_dy};
+      reference_origin <= {2'd0, params.x} + {{2{params.reference_dx[15]}}, params.reference_dx};
+      region_line_words <= 9'((params.width + 16'd63) >> 6);
+      region_last_pixels <= {1'b0, params.width[5:0]} == 7'd0 ? 7'd64 : {1'b0, params.width[5:0]};
+    end
+  end
+
   // region sequence
-  assign region_right = {1'b0, params.x} + {1'b0, params.width} - 17'd1;
 
   always_ff @(posedge clk) begin
     if (reset || region_abort) begin
@@ -337,7 +374,7 @@ module jbd_page_engine
             fill_word <= fill_first_word;
             if (params.region_type != REGION_TEXT) begin
               state <= ENGINE_ROWS;
-            end else if (params.page_op == OP_REPLACE) begin
+            end else if (page_replace) begin
               state <= ENGINE_FILL;
             end else begin
               state <= ENGINE_TEXT;
@@ -354,7 +391,7 @@ module jbd_page_engine
             if (fill_word == fill_last_word) begin
               fill_word <= fill_first_word;
               fill_row <= fill_row + 16'd1;
-              if (fill_row == params.height - 16'd1) begin
+              if (fill_row == last_row) begin
                 state <= ENGINE_TEXT;
               end
             end else begin
@@ -403,7 +440,7 @@ module jbd_page_engine
       region_base <= product;
       row_address <= product;
     end else if (row_state == ROW_CLOSE && (!open_valid || intake_in_ready) && !fetch_emit) begin
-      row_address <= row_address + {12'd0, params.page_stride};
+      row_address <= row_address + {12'd0, page_stride};
     end
   end
 
@@ -414,8 +451,8 @@ module jbd_page_engine
       fill_row_addr <= product + {18'd0, fill_first_word};
     end else if (fill_valid && intake_in_ready) begin
       if (fill_word == fill_last_word) begin
-        fill_addr <= fill_row_addr + {12'd0, params.page_stride};
-        fill_row_addr <= fill_row_addr + {12'd0, params.page_stride};
+        fill_addr <= fill_row_addr + {12'd0, page_stride};
+        fill_row_addr <= fill_row_addr + {12'd0, page_stride};
       end else begin
         fill_addr <= fill_addr + 28'd1;
       end
@@ -425,11 +462,9 @@ module jbd_page_engine
   assign text_ready = state == ENGINE_TEXT;
 
   // fill text region
-  assign fill_first_word = {1'b0, params.x[15:7]};
-  assign fill_last_word = region_right[16:7];
   assign fill_valid = state == ENGINE_FILL;
-  assign fill_low = fill_word == fill_first_word ? params.x[6:0] : 7'd0;
-  assign fill_high = fill_word == fill_last_word ? {1'b0, region_right[6:0]} + 8'd1 : 8'd128;
+  assign fill_low = fill_word == fill_first_word ? region_x[6:0] : 7'd0;
+  assign fill_high = fill_word == fill_last_word ? fill_last_high : 8'd128;
 
   // combine row segments into page words
   assign row_ready = state == ENGINE_ROWS && row_state == ROW_WAIT;
@@ -493,8 +528,8 @@ module jbd_page_engine
       segment_final <= row_final;
     end
     if (row_state == ROW_MEASURE) begin
-      segment_page_x <= {1'b0, params.x} + {1'b0, segment_x};
-      segment_count <= (params.width - segment_x) >= 16'd64 ? 7'd64 : 7'((params.width - segment_x));
+      segment_page_x <= {1'b0, region_x} + {1'b0, segment_x};
+      segment_count <= (region_width - segment_x) >= 16'd64 ? 7'd64 : 7'((region_width - segment_x));
     end
     if (row_state == ROW_SHIFT) begin
       part_addr <= row_address + {18'd0, segment_page_x[16:7]};
@@ -533,15 +568,15 @@ module jbd_page_engine
     update_ready = 1'b0;
     if (fill_valid) begin
       intake_in_valid = 1'b1;
-      intake_in_data = {fill_addr, {128{params.default_pixel}}, fill_low, fill_high, OP_REPLACE, 1'b0,
+      intake_in_data = {fill_addr, {128{default_pixel}}, fill_low, fill_high, OP_REPLACE, 1'b0,
                         !(fill_low == 7'd0 && fill_high == 8'd128)};
     end else if (fetch_emit) begin
       intake_in_valid = 1'b1;
       intake_in_data = {fetch_emit_addr, 128'd0, 7'd0, 8'd128, OP_REPLACE, 1'b1, !fetch_emit_zero};
     end else if (row_emit) begin
       intake_in_valid = 1'b1;
-      intake_in_data = {open_addr, open_data, open_low, open_high, params.page_op, 1'b0,
-                        !(params.page_op == OP_REPLACE && open_low == 7'd0 && open_high == 8'd128)};
+      intake_in_data = {open_addr, open_data, open_low, open_high, page_op, 1'b0,
+                        !(page_replace && open_low == 7'd0 && open_high == 8'd128)};
     end else if (state == ENGINE_TEXT) begin
       intake_in_valid = update_valid;
       update_ready = intake_in_ready;
@@ -705,15 +740,17 @@ module jbd_page_engine
   end
 
   // store entry fields
+  // The free entry at alloc_pointer takes the intake word in every cycle,
+  // whether or not it is allocated, so the hazard check reaches only the
+  // entry flags. An entry that is not valid reaches only port data while
+  // the port's valid is low.
   always_ff @(posedge clk) begin
-    if (intake_take) begin
-      entry_addr[alloc_pointer] <= intake_addr;
-      entry_low[alloc_pointer] <= intake_low;
-      entry_high[alloc_pointer] <= intake_high;
-      entry_op[alloc_pointer] <= intake_op;
-    end
     for (int i = 0; i < DEPTH; i++) begin
-      if (intake_take && alloc_pointer == INDEX_BITS'(i)) begin
+      if (!entry_valid[i] && alloc_pointer == INDEX_BITS'(i)) begin
+        entry_addr[i] <= intake_addr;
+        entry_low[i] <= intake_low;
+        entry_high[i] <= intake_high;
+        entry_op[i] <= intake_op;
         entry_data[i] <= intake_update;
       end else if (deliver && merge_index == INDEX_BITS'(i)) begin
         entry_data[i] <= merge_result;
@@ -727,8 +764,22 @@ module jbd_page_engine
     end
   end
 
+  // find the entry of the next read data
+  // The index is kept in a register, formed from the read-order table a cycle
+  // ahead, so the table lookup is off the merge path.
+  assign merge_next_head = deliver ? read_order_head + 1'b1 : read_order_head;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      merge_index <= '0;
+    end else if (issue_read && read_order_tail == merge_next_head) begin
+      merge_index <= read_pointer;
+    end else begin
+      merge_index <= read_order[merge_next_head];
+    end
+  end
+
   // merge read data into its entry
-  assign merge_index = read_order[read_order_head];
   assign merge_result = entry_fetch[merge_index] ? read_data :
                         combine(read_data, entry_data[merge_index],
                                 range_mask(entry_low[merge_index], entry_high[merge_index]), entry_op[merge_index]);
@@ -778,39 +829,50 @@ module jbd_page_engine
   always_ff @(posedge clk) begin
     if (fetch_state == FETCH_IDLE) begin
       fetch_buffer <= reference_buffer;
-      fetch_page_row <= {2'd0, params.y} + {{2{params.reference_dy[15]}}, params.reference_dy} + {2'd0, reference_row};
-      fetch_origin <= {2'd0, params.x} + {{2{params.reference_dx[15]}}, params.reference_dx};
-      fetch_line_words <= 9'((params.width + 16'd63) >> 6);
-      last_word_pixels <= {1'b0, params.width[5:0]} == 7'd0 ? 7'd64 : {1'b0, params.width[5:0]};
+      fetch_page_row <= reference_row_base + {2'd0, reference_row};
+      fetch_origin <= reference_origin;
+      fetch_line_words <= region_line_words;
+      last_word_pixels <= region_last_pixels;
     end
     if (fetch_state == FETCH_SETUP) begin
-      fetch_words <= 10'(({8'd0, fetch_origin[6:0]} + {fetch_line_words, 6'd0} - 15'd1) >> 7) + 10'd1;
+      fetch_words <= fetch_row_words;
       fetch_issue_count <= '0;
-      fetch_word_index <= {{7{fetch_origin[17]}}, fetch_origin[17:7]};
+      fetch_word_index <= fetch_next_index;
     end
     if (fetch_state == FETCH_MULTIPLY) begin
       fetch_emit_addr <= product + {{10{fetch_word_index[17]}}, fetch_word_index};
     end
     if (fetch_emit && intake_in_ready) begin
       fetch_issue_count <= fetch_issue_count + 10'd1;
-      fetch_word_index <= fetch_word_index + 18'd1;
+      fetch_word_index <= fetch_next_index;
       fetch_emit_addr <= fetch_emit_addr + 28'd1;
     end
   end
 
+  assign fetch_row_words = 10'(({8'd0, fetch_origin[6:0]} + {fetch_line_words, 6'd0} - 15'd1) >> 7) + 10'd1;
+  assign fetch_next_index = fetch_state == FETCH_SETUP ? {{7{fetch_origin[17]}}, fetch_origin[17:7]} :
+                            fetch_word_index + 18'd1;
+
+  // check the next word against the page a cycle ahead
+  always_ff @(posedge clk) begin
+    if (fetch_state == FETCH_SETUP || (fetch_emit && intake_in_ready)) begin
+      fetch_word_outside <= fetch_next_index[17] || fetch_next_index[16] || fetch_next_index[15:0] >= page_stride;
+    end
+  end
+
   assign fetch_emit = fetch_state == FETCH_RUN && !fetch_issue_done;
-  assign fetch_emit_zero = fetch_page_row[17] || fetch_word_index[17] ||
-                           fetch_word_index[15:0] >= params.page_stride || fetch_word_index[16];
+  assign fetch_emit_zero = fetch_page_row[17] || fetch_word_outside;
 
   // assemble line words from page words
   // Line word k starts at bit (origin mod 128) + 64k of the first page word,
   // and the window holds the page word that contains it and the next one.
+  // window_pending is window_have < fetch_words, kept as a register.
   logic [9:0] window_need;
 
   assign window_need = 10'(window_position[14:7]) + 10'd2;
   assign window_shift = fetch_state == FETCH_RUN && window_have < window_need &&
-                        (window_have >= fetch_words || fetch_word_valid);
-  assign fetch_word_take = window_shift && window_have < fetch_words;
+                        (!window_pending || fetch_word_valid);
+  assign fetch_word_take = window_shift && window_pending;
   assign line_write = fetch_state == FETCH_RUN && window_have == window_need && line_grant[fetch_buffer];
 
   always_comb begin
@@ -823,11 +885,13 @@ module jbd_page_engine
   always_ff @(posedge clk) begin
     if (fetch_state == FETCH_SETUP) begin
       window_have <= '0;
+      window_pending <= fetch_row_words != 10'd0;
       window_position <= {8'd0, fetch_origin[6:0]};
       line_word <= '0;
     end else if (window_shift) begin
-      window <= {window_have < fetch_words ? fetch_word : 128'd0, window[255:128]};
+      window <= {window_pending ? fetch_word : 128'd0, window[255:128]};
       window_have <= window_have + 10'd1;
+      window_pending <= window_have + 10'd1 < fetch_words;
     end else if (line_write) begin
       window_position <= window_position + 15'd64;
       line_word <= line_word + 9'd1;

@@ -453,9 +453,12 @@ module jbd_refine_context
   assign all_settled = !read_valid && !select_valid && !decide_valid && !word_complete;
   assign rows_needed = (row + 16'd2 < region_height) ? row + 16'd2 : region_height;
 
+  // Busy is kept as a register beside the phase, because it selects the row and
+  // line-buffer outputs of the decision path and should start from a flop.
   always_ff @(posedge clk) begin
     if (reset || abort) begin
       phase <= IDLE;
+      busy <= 1'b0;
       template_one <= 1'b0;
       region_width <= '0;
       region_height <= '0;
@@ -508,6 +511,7 @@ module jbd_refine_context
             line_typical <= 1'b0;
             row <= '0;
             phase <= ROW_START;
+            busy <= 1'b1;
           end
         end
         ROW_START: begin
@@ -560,14 +564,16 @@ module jbd_refine_context
           if (queue_count == 3'd0 && !reference_waiting) begin
             done <= 1'b1;
             phase <= IDLE;
+            busy <= 1'b0;
           end
         end
-        default: phase <= IDLE;
+        default: begin
+          phase <= IDLE;
+          busy <= 1'b0;
+        end
       endcase
     end
   end
-
-  assign busy = (phase != IDLE);
 
   // window registers
   logic advance;

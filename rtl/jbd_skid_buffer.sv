@@ -20,9 +20,11 @@ module jbd_skid_buffer #(
   logic skid_valid;
   logic [WIDTH-1:0] skid_data;
   logic output_free;
+  logic [WIDTH-1:0] next_data;
+  logic [WIDTH-1:0] held_data;
 
-  // The port ready only enables these registers, so it sees two gates and a
-  // buffer tree inside the block.
+  // The port ready reaches only the output registers, through a buffer tree
+  // and the last multiplexer in front of each register.
   assign output_free = out_ready | ~out_valid;
   assign in_ready = ~skid_valid;
 
@@ -40,11 +42,15 @@ module jbd_skid_buffer #(
   end
 
   // hold data
+  assign next_data = skid_valid ? skid_data : in_data;
+  assign held_data = out_valid ? out_data : next_data;
+
   always_ff @(posedge clk) begin
-    if (output_free) begin
-      out_data <= skid_valid ? skid_data : in_data;
-    end
-    if (~output_free & in_valid & ~skid_valid) begin
+    out_data <= out_ready ? next_data : held_data;
+    // The skid register loads in every cycle that it is empty, because its
+    // data is used only once skid_valid is set. This keeps out_ready and
+    // in_valid off its enable.
+    if (~skid_valid) begin
       skid_data <= in_data;
     end
   end

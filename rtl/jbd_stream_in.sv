@@ -78,11 +78,27 @@ module jbd_stream_in
 
   logic load;
   logic [20:0][7:0] combined;
-  logic [5:0] consumed_bits;
+  logic [1:0][5:0] option_consumed;
+  logic [1:0][5:0] option_aligned;
+  logic [1:0][2:0] option_bytes;
   logic [5:0] aligned_bits;
   logic [2:0] consumed_bytes;
   logic [39:0] head_bits;
   logic [39:0] shifted_bits;
+
+  // next window state
+  stream_state_t state_next;
+  logic start_pending_next;
+  logic ended_next;
+  logic [1:0][4:0] count_next;
+  logic [1:0][2:0] offset_next;
+
+  // next arithmetic-decoder byte
+  logic [1:0][15:0] front_next;
+  logic [1:0][15:0] front_shifted;
+  logic [1:0][7:0] available_next;
+  logic [1:0] byte_valid_next;
+  logic [1:0] byte_last_next;
 
   // register ready and capture beats
   // Ready is set from the occupancy before this cycle's transfer, so two
@@ -182,15 +198,118 @@ module jbd_stream_in
     end
   end
 
-  // count consumed bits
+  // count consumed bits with a byte take (option 1) and without one (option 0)
+  // Both options are formed from registers and the bit port, so the late byte take
+  // only selects between them.
   always_comb begin
-    consumed_bits = {3'd0, bit_offset} + (byte_take ? 6'd8 : bits_take);
-    aligned_bits = consumed_bits;
-    if (bits_align && consumed_bits[2:0] != 3'd0) begin
-      aligned_bits = {consumed_bits[5:3] + 3'd1, 3'd0};
+    for (int t = 0; t < 2; t++) begin
+      option_consumed[t] = {3'd0, bit_offset} + ((t == 1) ? 6'd8 : bits_take);
+      option_aligned[t] = option_consumed[t];
+      if (bits_align && option_consumed[t][2:0] != 3'd0) begin
+        option_aligned[t] = {option_consumed[t][5:3] + 3'd1, 3'd0};
+      end
+      option_bytes[t] = option_aligned[t][5:3];
     end
-    consumed_bytes = aligned_bits[5:3];
   end
+
+  assign aligned_bits = option_aligned[byte_take];
+  assign consumed_bytes = option_bytes[byte_take];
+
+  // choose the next window state
+  always_comb begin
+    state_next = state;
+    start_pending_next = start_pending;
+    ended_next = ended;
+    for (int t = 0; t < 2; t++) begin
+      count_next[t] = window_count;
+      offset_next[t] = bit_offset;
+    end
+    case (state)
+      STREAM_IDLE: begin
+        if (stream_flush) begin
+          state_next = STREAM_FLUSH;
+        end else if (stream_start) begin
+          state_next = STREAM_ACTIVE;
+          ended_next = 1'b0;
+          for (int t = 0; t < 2; t++) begin
+            count_next[t] = '0;
+            offset_next[t] = params.stream_skip_bits;
+          end
+        end
+      end
+      STREAM_ACTIVE: begin
+        if (stream_flush) begin
+          state_next = STREAM_FLUSH;
+          for (int t = 0; t < 2; t++) begin
+            count_next[t] = '0;
+            offset_next[t] = '0;
+          end
+        end else if (stream_discard) begin
+          // A last beat that loads in this cycle already ends the packet.
+          state_next = (!ended && !(load && head_last)) ? STREAM_DISCARD : STREAM_IDLE;
+          for (int t = 0; t < 2; t++) begin
+            count_next[t] = '0;
+            offset_next[t] = '0;
+          end
+        end else if (stream_start) begin
+          ended_next = 1'b0;
+          for (int t = 0; t < 2; t++) begin
+            count_next[t] = '0;
+            offset_next[t] = params.stream_skip_bits;
+          end
+        end else begin
+          if (load && head_last) begin
+            ended_next = 1'b1;
+          end
+          for (int t = 0; t < 2; t++) begin
+            count_next[t] = window_count + (load ? {1'b0, head_bytes} : 5'd0) - {2'd0, option_bytes[t]};
+            offset_next[t] = option_aligned[t][2:0];
+          end
+        end
+      end
+      default: begin
+        // A start that arrives while a packet is dropped waits for its end.
+        if (fifo_pop && head_last && !stream_flush) begin
+          state_next = (start_pending || stream_start) ? STREAM_ACTIVE : STREAM_IDLE;
+          start_pending_next = 1'b0;
+          ended_next = 1'b0;
+          for (int t = 0; t < 2; t++) begin
+            offset_next[t] = (start_pending || stream_start) ? params.stream_skip_bits : 3'd0;
+          end
+        end else begin
+          if (stream_flush) begin
+            state_next = STREAM_FLUSH;
+          end
+          if (stream_start) begin
+            start_pending_next = 1'b1;
+          end
+        end
+      end
+    endcase
+  end
+
+  // form the next byte for either option
+  // The arithmetic decoder reads its byte straight from registers, so the byte it
+  // sees in a cycle is computed here one cycle ahead from the next window.
+  always_comb begin
+    for (int t = 0; t < 2; t++) begin
+      front_next[t] = {combined[option_bytes[t]], combined[5'(option_bytes[t]) + 5'd1]};
+      front_shifted[t] = front_next[t] << offset_next[t];
+      available_next[t] = 8'd0;
+      if ({count_next[t], 3'd0} > {5'd0, offset_next[t]}) begin
+        available_next[t] = {count_next[t], 3'd0} - {5'd0, offset_next[t]};
+      end
+      byte_valid_next[t] = available_next[t] >= 8'd8;
+      byte_last_next[t] = ended_next && available_next[t] < 8'd16;
+    end
+  end
+
+  // select the byte option by the take
+  // The select is written as AND-OR, because synthesis shares the two byte shifters
+  // behind a plain multiplexer and the late take then drives the whole shift.
+  logic [1:0] take_option;
+
+  assign take_option = {byte_take, !byte_take};
 
   // update window
   always_ff @(posedge clk) begin
@@ -200,58 +319,21 @@ module jbd_stream_in
       ended <= 1'b0;
       window_count <= '0;
       bit_offset <= '0;
+      byte_valid <= 1'b0;
+      byte_last <= 1'b0;
     end else begin
-      case (state)
-        STREAM_IDLE: begin
-          if (stream_flush) begin
-            state <= STREAM_FLUSH;
-          end else if (stream_start) begin
-            state <= STREAM_ACTIVE;
-            ended <= 1'b0;
-            window_count <= '0;
-            bit_offset <= params.stream_skip_bits;
-          end
-        end
-        STREAM_ACTIVE: begin
-          if (stream_flush) begin
-            state <= STREAM_FLUSH;
-            window_count <= '0;
-            bit_offset <= '0;
-          end else if (stream_discard) begin
-            // A last beat that loads in this cycle already ends the packet.
-            state <= (!ended && !(load && head_last)) ? STREAM_DISCARD : STREAM_IDLE;
-            window_count <= '0;
-            bit_offset <= '0;
-          end else if (stream_start) begin
-            ended <= 1'b0;
-            window_count <= '0;
-            bit_offset <= params.stream_skip_bits;
-          end else begin
-            if (load && head_last) begin
-              ended <= 1'b1;
-            end
-            window_count <= window_count + (load ? {1'b0, head_bytes} : 5'd0) - {2'd0, consumed_bytes};
-            bit_offset <= aligned_bits[2:0];
-          end
-        end
-        default: begin
-          // A start that arrives while a packet is dropped waits for its end.
-          if (fifo_pop && head_last && !stream_flush) begin
-            state <= (start_pending || stream_start) ? STREAM_ACTIVE : STREAM_IDLE;
-            start_pending <= 1'b0;
-            ended <= 1'b0;
-            bit_offset <= (start_pending || stream_start) ? params.stream_skip_bits : 3'd0;
-          end else begin
-            if (stream_flush) begin
-              state <= STREAM_FLUSH;
-            end
-            if (stream_start) begin
-              start_pending <= 1'b1;
-            end
-          end
-        end
-      endcase
+      state <= state_next;
+      start_pending <= start_pending_next;
+      ended <= ended_next;
+      window_count <= count_next[byte_take];
+      bit_offset <= offset_next[byte_take];
+      byte_valid <= |(byte_valid_next & take_option);
+      byte_last <= |(byte_last_next & take_option);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    byte_data <= (front_shifted[1][15:8] & {8{take_option[1]}}) | (front_shifted[0][15:8] & {8{take_option[0]}});
   end
 
   always_ff @(posedge clk) begin
@@ -269,11 +351,8 @@ module jbd_stream_in
   assign bits_count = available_bits >= 8'd32 ? 6'd32 : available_bits[5:0];
   assign bits_last = ended && available_bits <= 8'd32;
 
-  assign byte_data = shifted_bits[39:32];
   assign byte_next = shifted_bits[31:24];
-  assign byte_valid = available_bits >= 8'd8;
   assign byte_next_valid = available_bits >= 8'd16;
-  assign byte_last = ended && available_bits < 8'd16;
 
   assign stream_idle = state != STREAM_DISCARD && state != STREAM_FLUSH;
   assign stream_flushing = state == STREAM_FLUSH;
