@@ -236,14 +236,15 @@ the context are resolved as late selects.
    * - T-1
      - Each read word is replaced by the write-back buffer's copy when the
        buffer holds a newer one. Pixel p-3 selects the bank and pixel p-2 the
-       pair of states. A candidate whose context was just decided takes that
-       decision's updated state from the bypass, and a match with the pixel
-       being decided in this cycle is registered. The Qe values of both
-       candidates are looked up (jbd_mq_state_table, 47 entries, four
-       copies).
+       pair of states. A candidate whose context was decided in the last
+       cycle, or is being decided in this one, is loaded with that
+       decision's updated state (the bypass), so the decision stage reads
+       plain registers. The Qe values of both candidates and their following
+       states are looked up from the candidate registers
+       (jbd_mq_state_table, 47 entries).
    * - T
-     - The registered decision of p-1 selects candidate 0, candidate 1 or the
-       bypass state. One interval datapath resolves the decision, and the
+     - The interval datapath is built once for each candidate, and the
+       registered decision of p-1 only selects between the two results. The
        renormalized code register is formed for both the LPS and the MPS
        outcome, which the late comparison chooses between.
    * - T+1
@@ -251,7 +252,7 @@ the context are resolved as late selects.
 
 All stages freeze, and the select stage's address is read again, while
 INITDEC has not finished, while fewer code bits are queued than the larger of
-2 and the LPS shift of any of the three candidates, while a borrow from a
+2 and the LPS shift of either candidate, while a borrow from a
 stuffed byte is pending, and while the write-back buffer throttles the front
 end.
 
