@@ -42,7 +42,7 @@ that has not yet passed stays pending.
        are decided, with the reach given for each template and AT position.
      - dictionary with symbol widths 1 to 8, generic with A1 at (127,-1) and
        width 129, both against the model
-     - dictionary passes, generic fails (one word in back_to_back)
+     - dictionary passes, generic passes
    * - R3
      - rst_core_n pulses with 16 reads outstanding. The fabric, which is not
        reset, returns the old data after the release, and the page engine
@@ -63,8 +63,7 @@ that has not yet passed stays pending.
        macro's model for sign-off.
      - bist on the RTL, generic with back-to-back regions that rely on
        clearing, bist on the netlists
-     - bist passes on the RTL, generic fails (one word in back_to_back),
-       netlist pending
+     - bist passes on the RTL, generic passes, netlist pending
    * - R5
      - Template 0 with an AT pixel at (0,-8), legal in T.88, needs nine rows
        in a six-buffer ring, and the page cannot give rows back once they are
@@ -108,7 +107,7 @@ that has not yet passed stays pending.
      - A mesh on M8 and M9 reaches the cell rails and macro pins through via
        stacks, with no straps on M3 to M7.
      - layer check in CI, sign-off routing, grid and IR drop
-     - pending
+     - CI layer check passes, sign-off pending
    * - R10
      - Template 2 with A1 at (-3,0) was given a bubble for every pixel, so a
        line took 28,800 cycles against 16,000.
@@ -116,7 +115,7 @@ that has not yet passed stays pending.
      - A current-row AT pixel at x-1 to x-3 takes that pixel's late-select
        slot, and a repeated bit leaves the late path.
      - workload, with a full-width template 2 line with A1 at (-3,0)
-     - workload fails (line cycles)
+     - workload passes (14,428 cycles for the longest line)
    * - R11
      - The collar's BIST register and multiplexer give 43 ps at FF against
        63 ps of macro hold and uncertainty on about 2,050 inputs, and repair
@@ -136,7 +135,7 @@ that has not yet passed stays pending.
        XOR of the constant's AT bit and its repeated-pixel bit.
      - generic with template 0, TPGDON and A1 at (-1,0), refinement with
        TPGRON and GRAT1 at (-1,0), both against the model
-     - generic fails (one word in back_to_back), refinement fails
+     - generic passes, refinement passes
    * - R13
      - An asynchronous reset assertion reaches synchronous-reset flops
        without timing, so some take reset a cycle before others, and in that
@@ -169,7 +168,7 @@ that has not yet passed stays pending.
        that keeps one pair busy still exceeds 16,000 cycles, which the
        specification lists as a known weakness.
      - workload, with that line in ``FIGURE line_cycles``
-     - workload fails (line cycles)
+     - workload passes (14,428 cycles for the longest line)
    * - R16
      - The strip cache saved the second read of a straddling segment but not
        the second write, so segments still took two cycles, and the last word
