@@ -53,3 +53,12 @@ reached global routing, so overflow and DRC have no figure yet.
      - n/a
      - n/a
      - r04_function.rst
+   * - r05
+     - detailed placement
+     - -596 (func), -446 (bist), 0 (shift)
+     - -611 (func), -371 (bist), 0 (shift)
+     - -71
+     - not run
+     - not run
+     - 116,066 cells, die 306.3 x 366.8 um, 53.5%
+     - r05_timing_pass.rst

@@ -10,7 +10,7 @@ colorant plane.
 
 ![Placed layout](runs/images/jbd_placed.png)
 
-The picture is the detailed placement of run r03 (context banks in the south
+The picture is the detailed placement of run r05 (context banks in the south
 band, auxiliary banks in the centre, line buffers and symbol store in the
 north under the page port).
 
@@ -23,22 +23,24 @@ been done, and placed timing misses its target by a wide margin.
 | Target | Requirement | Result | Source |
 |---|---|---|---|
 | Function | every supported segment decodes as T.88 | 10 of 10 bench runs pass | `make bench`, r04 |
-| Line cycles | at most 16,000 per 14,400-pixel line | 14,428 (workload); not guaranteed for adversarial content, see doc/plan.rst, Stall bound | bench workload, r04 |
+| Line cycles | at most 16,000 per 14,400-pixel line | 14,428 (workload run); not guaranteed for content that keeps one context bank pair busy | bench workload, r04 |
 | Memory BIST | March C- on 24 macros within 45,000 cycles, flags readable | 20,490 cycles, all 24 pass | bench bist, r04 |
-| Coverage | 90% of lines and branches | lines 96.0%, branches 94.5% | `make coverage`, r04 |
-| Mutants | 26 of 30 and 14 of 20 caught | passes, 4 survivors (r04) | `make mutants`, r04 |
-| Cells | about 50,000 | 114,041 at synthesis (SEGMENT_WIDTH 64) | r01 |
-| Core clock | 900 MHz at SS with OCV, 33 ps setup uncertainty | placed WNS about -1.2 ns (func, SS, before CTS) | r03 |
-| Register clock | 250 MHz, asynchronous | met at placement | r03 |
-| Outline | aspect 1.0 to 1.3 at 53% starting utilization | 306.5 x 367.0 um die, aspect 1.2, 53.5% | r03 |
-| Pin sides | page port north, code stream west, register port and interrupts south | as planned | `scripts/check_floorplan.tcl`, r03 |
-| Vt mix | SLVT at most 32% of cells | 11.4% at global placement | `scripts/check_vt_mix.tcl`, r03 |
-| Scan | 12 chains balanced within 2% | 1,167 to 1,168 flops, shift simulation passes on the placed netlist | `scripts/scan_shift_sim.sh`, r03 |
-| Layers and power | signals M1 to M7, power on M8 and M9, IR drop within 2% | grid built on M8/M9; IR drop not yet run | r03 |
-| Modes | func, shift, bist signed off at SS and FF | not run | |
+| Coverage | 90% of lines and branches | lines 96.0%, branches 94.6% | `make coverage`, r05 RTL |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 95%; 2 survivors that change no output | `make mutants`, r05 RTL |
+| Cells | about 50,000 | 116,066 at synthesis (SEGMENT_WIDTH 64) | r01, r05 |
+| Core clock | 900 MHz at SS with OCV, 33 ps setup uncertainty | func WNS -596 ps, TNS -611 ns after detailed placement (ideal clocks) | r05 |
+| BIST mode | 900 MHz | WNS -446 ps, TNS -371 ns after detailed placement | r05 |
+| Shift mode | 100 MHz, 12 chains within 2% | met after detailed placement; 12 chains of 1,150 and 1,151 flops | r05, `scripts/check_floorplan.tcl` |
+| Register clock | 250 MHz, asynchronous, crossings bounded at 1.111 ns | met after detailed placement (+1,561 ps on clk_reg, +741 ps on the crossings) | r05 |
+| Hold | at SS and FF, 8 ps uncertainty | -71 ps at SS with ideal clocks, before the clock tree and hold repair; FF not timed | r05 |
+| Outline | aspect 1.0 to 1.3 at 53% starting utilization | die 306.3 x 366.8 um, aspect 1.2, 53.5% | r05 |
+| Pin sides | page port north, code stream west, register port and interrupts south | as planned | `scripts/check_floorplan.tcl`, r05 |
+| Vt mix | SLVT at most 32% of cells | 16.0% at global placement | `scripts/check_vt_mix.tcl`, r05 |
+| Layers and power | signals M1 to M7, power on M8 and M9, IR drop within 2% | grid on M8 and M9 with via stacks; IR drop not run | r05 |
+| Sign-off | SIGNOFF PASS in func, shift and bist | not run | |
 
-The figures come from commit `HEAD` of this repository as recorded in
-runs/runs.rst. The run records under runs/ give the tool lines behind them.
+The figures come from commit 059de2d (the RTL, constraints and flow of run
+r05); runs/runs.rst lists every run and its record.
 
 ## Using the repository
 
@@ -83,9 +85,10 @@ flat timing across a hierarchy does not apply.
 
 ## Open items
 
-- Placed timing: WNS about -1.2 ns at SS after detailed placement, with the
-  worst paths from the code-stream byte feed through the arithmetic decoder's
-  stall into the context store. RTL pipelining of these paths is in progress.
+- Placed timing misses by 596 ps in func and 446 ps in bist (r05). The worst
+  paths are the context banks' enables and addresses, which depend on the
+  decision pipeline's freeze, and the page-port valids, which are masked by
+  the high-fanout synchronized reset after their flops.
 - Clock tree, routing, GDS, IR drop, DRC, LVS and the whole sign-off run have
   not been run.
 - The cell count is more than twice the 50,000 estimate (doc/plan.rst, Cells).
@@ -94,5 +97,9 @@ flat timing across a hierarchy does not apply.
   bound).
 - Text-region speed falls with page-memory latency (0.58 segments a cycle at
   20 cycles of read latency; doc/plan.rst, Text-region rate).
-- CI takes about an hour, against an aim of 20 minutes, most of it in
-  synthesis and global placement of the flat design.
+- CI takes about 45 minutes, against an aim of 20, most of it in synthesis
+  (9 minutes) and global placement (15 minutes) of the flat design.
+- Two mutants survive, and neither can change an output: a stuck write
+  enable on line buffer 2 (the strip cache's tag lookups read the old word
+  and the entry is rewritten the next cycle) and the reset value of the
+  integer decoder's prefix counter (loaded before every use).
