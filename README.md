@@ -85,18 +85,20 @@ flat timing across a hierarchy does not apply.
 
 ## Open items
 
+signoff/pending lists each miss with its figure. In short:
+
 - Placed timing misses by 596 ps in func and 446 ps in bist (r05). The worst
   paths are the context banks' enables and addresses, which depend on the
   decision pipeline's freeze, and the page-port valids, which are masked by
   the high-fanout synchronized reset after their flops.
 - Clock tree, routing, GDS, IR drop, DRC, LVS and the whole sign-off run have
   not been run.
-- The cell count is more than twice the 50,000 estimate (doc/plan.rst, Cells).
+- The cell count is more than twice the 50,000 estimate (logbook-jbd specification, Cells).
 - The 16,000-cycle line limit holds for the measured content but not for
-  content built to keep one context bank pair busy (doc/plan.rst, Stall
+  content built to keep one context bank pair busy (logbook-jbd specification, Stall
   bound).
 - Text-region speed falls with page-memory latency (0.58 segments a cycle at
-  20 cycles of read latency; doc/plan.rst, Text-region rate).
+  20 cycles of read latency; logbook-jbd specification, Text-region rate).
 - CI takes about 45 minutes, against an aim of 20, most of it in synthesis
   (9 minutes) and global placement (15 minutes) of the flat design.
 - Two mutants survive, and neither can change an output: a stuck write
