@@ -2,7 +2,7 @@
 
 logbook-jbd is the JBIG2 page decoder of a continuous-feed printer controller.
 Firmware parses the segment headers and loads the Huffman tables through the
-register port; the block decodes generic, refinement, symbol-dictionary and
+register port. The block decodes generic, refinement, symbol-dictionary and
 text-region data from a 64-bit code stream and composes the result into the
 page bitmap in DRAM through a 128-bit page-memory port. It is one flat ASAP7
 block at 900 MHz with 24 SRAM macros. The SoC carries four instances, one per
@@ -97,11 +97,12 @@ signoff/pending lists each miss with its figure. In short:
 - The 16,000-cycle line limit holds for the measured content but not for
   content built to keep one context bank pair busy (logbook-jbd specification, Stall
   bound).
-- Text-region speed falls with page-memory latency (0.58 segments a cycle at
-  20 cycles of read latency; logbook-jbd specification, Text-region rate).
+- Text-region speed falls with page-memory latency, to 0.58 segments a cycle
+  at 20 cycles of read latency (logbook-jbd specification, Text-region rate).
 - CI takes about 45 minutes, against an aim of 20, most of it in synthesis
   (9 minutes) and global placement (15 minutes) of the flat design.
 - Two mutants survive, and neither can change an output: a stuck write
-  enable on line buffer 2 (the strip cache's tag lookups read the old word
-  and the entry is rewritten the next cycle) and the reset value of the
+  enable on line buffer 2 (the strip cache's tag lookups read the old word,
+  and the entry is rewritten in the next cycle) and the reset value of the
   integer decoder's prefix counter (loaded before every use).
+- Coverage is not yet part of CI.
