@@ -53,13 +53,14 @@ export MAX_ROUTING_LAYER = M7
 # Timing-driven global placement repairs the whole netlist virtually at each
 # overflow step, which took over ten minutes a step at this size; timing is
 # repaired in the resize step instead.
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY ?= 0.60
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(JBD_FLOW)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(JBD_FLOW)/post_resize.tcl
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(JBD_FLOW)/pre_route.tcl
+export JBD_GRT_ADJUST ?= M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.2 M7 0.2
 
 # clock tree
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L

@@ -9,3 +9,12 @@ if {[info commands orfs_repair_timing_helper] eq ""} {
         orfs_repair_timing_helper {*}$args -max_passes $::env(JBD_REPAIR_PASSES)
     }
 }
+
+# Capacity held back per layer (JBD_GRT_ADJUST: layer and fraction pairs),
+# in place of the platform's 0.25 on every layer. The first detailed-route
+# pass of the frozen RTL left most of its violations on M2 and M3
+# (end-of-line keep-out, spacing and shorts; run r09), so global routing
+# keeps more of those two layers free and moves wires up.
+foreach {layer adjustment} $::env(JBD_GRT_ADJUST) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
