@@ -15,7 +15,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: flow-synth flow-floorplan flow-place-global flow-check flow-place flow-cts flow-route flow-finish flow-image flow-clean
+.PHONY: flow-synth flow-floorplan flow-place-global flow-check flow-place flow-cts flow-route flow-eco flow-finish flow-image flow-clean
 
 flow-synth:
 	$(ORFS) synth
@@ -40,8 +40,28 @@ flow-place: flow-place-global
 flow-cts: flow-place
 	$(ORFS) cts
 
+# Detailed route, the timing ECO on the router's database (JBD_ECO = 1),
+# then the fillers.
+JBD_ECO ?= 1
 flow-route: flow-cts
+	$(ORFS) $(FLOW_RESULTS)/5_2_route.odb
+ifeq ($(JBD_ECO),1)
+	$(MAKE) --no-print-directory flow-eco
+endif
 	$(ORFS) route
+
+# The router's own database is kept as 5_2_route_drt.odb and the ECO writes
+# 5_2_route.odb. It runs again when the router has written a new database or
+# when flow/eco.tcl has changed since it last ran.
+flow-eco:
+	@set -e; r=$(FLOW_RESULTS); \
+	if [ ! -f $$r/5_2_eco.done ] || [ $$r/5_2_route.odb -nt $$r/5_2_eco.done ]; then \
+	  cp -p $$r/5_2_route.odb $$r/5_2_route_drt.odb; rm -f $$r/5_2_eco.done; fi; \
+	if [ ! -f $$r/5_2_eco.done ] || [ flow/eco.tcl -nt $$r/5_2_eco.done ]; then \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco; \
+	  test -f $$r/5_2_route.odb && test $$r/5_2_route.odb -nt $$r/5_2_route_drt.odb; \
+	  touch $$r/5_2_eco.done; \
+	else echo "flow-eco: up to date"; fi
 
 flow-finish: flow-route
 	$(ORFS) finish

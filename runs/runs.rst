@@ -99,3 +99,12 @@ loaded and propagated clocks.
      - not run
      - 128,679 cells at synthesis
      - r09_frozen_rtl_tree.rst
+   * - r10
+     - netlist checks on the r09 global-route database
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r10_netlist_checks.rst
