@@ -75,6 +75,8 @@ export HOLD_SLACK_MARGIN = 10
 # every endpoint the trial netlist's repair ran for over an hour.
 export JBD_REPAIR_TNS = 5
 export JBD_REPAIR_PASSES = 50
+export JBD_GRT_REPAIR_TNS = 1
+export JBD_GRT_REPAIR_PASSES = 10
 
 # reports
 export SKIP_REPORT_METRICS = 1

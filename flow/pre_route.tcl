@@ -1,12 +1,15 @@
 # Global-route settings
 
-# Limit the repair at global route as after the tree. ORFS's helper takes no
-# pass limit, so it is wrapped once.
-set ::env(TNS_END_PERCENT) $::env(JBD_REPAIR_TNS)
+# Limit the repair at global route. ORFS's helper takes no pass limit, so it
+# is wrapped once. The repair here works on fewer endpoints and passes than
+# after the tree (JBD_GRT_REPAIR_TNS, JBD_GRT_REPAIR_PASSES): in run r09 it
+# took 43 minutes, and in the next run WNS stopped improving after the first
+# 160 passes (-111 to -70 ps) while TNS fell slowly.
+set ::env(TNS_END_PERCENT) $::env(JBD_GRT_REPAIR_TNS)
 if {[info commands orfs_repair_timing_helper] eq ""} {
     rename repair_timing_helper orfs_repair_timing_helper
     proc repair_timing_helper {args} {
-        orfs_repair_timing_helper {*}$args -max_passes $::env(JBD_REPAIR_PASSES)
+        orfs_repair_timing_helper {*}$args -max_passes $::env(JBD_GRT_REPAIR_PASSES)
     }
 }
 

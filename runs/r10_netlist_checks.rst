@@ -53,6 +53,11 @@ four bits in each of eight lanes in the RTL (``[lane][bit]``), is
 for ``drain_pending_bank`` and the generic former's ``row``. The registers that
 these feed then count as unmatched or different.
 
+The same check on the synthesized netlist alone (``-D stage=1_synth``, 1,776
+s) fails the same way: 4,361 of 15,669 next states and the same 1,974 macro
+inputs, 561 registers of the RTL and 130 of the netlist without a partner.
+So the mismatch comes from synthesis, not from the layout steps.
+
 Not settled by this run: whether any of the 254 differing registers is a real
 difference, or all follow from the lost names. The bench passes on both
 netlists, which argues against a functional change but does not prove it.
