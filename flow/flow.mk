@@ -41,8 +41,10 @@ flow-cts: flow-place
 	$(ORFS) cts
 
 # Detailed route, the timing ECO on the router's database (JBD_ECO = 1),
-# then the fillers.
-JBD_ECO ?= 1
+# then the fillers. The ECO is off while detailed routing stops after one
+# pass: a repair on a route with open violations would be routed again by
+# another full pass. It has not run yet.
+JBD_ECO ?= 0
 flow-route: flow-cts
 	$(ORFS) $(FLOW_RESULTS)/5_2_route.odb
 ifeq ($(JBD_ECO),1)
