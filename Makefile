@@ -83,9 +83,11 @@ own-checks: xprop chains scan-shift vt-mix outline
 
 # The whole sign-off, then the figures of its bench runs and the chains. The
 # run's verdict is kept, so that the figures are checked whatever it is.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
+SIGNOFF_ARGS ?=
 signoff: flow-finish own-checks
 	status=0; \
-	$(SIGNOFF) -j $(SIGNOFF_CORES) || status=$$?; \
+	$(SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=$$?; \
 	python3 scripts/check_runs.py build/signoff/jbd/bench $(FINAL_CHAINS) || status=1; \
 	exit $$status
 
