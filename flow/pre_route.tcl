@@ -1,10 +1,11 @@
 # Global-route settings
 
 # Limit the repair at global route. ORFS's helper takes no pass limit, so it
-# is wrapped once. The repair here works on fewer endpoints and passes than
-# after the tree (JBD_GRT_REPAIR_TNS, JBD_GRT_REPAIR_PASSES): in run r09 it
-# took 43 minutes, and in the next run WNS stopped improving after the first
-# 160 passes (-111 to -70 ps) while TNS fell slowly.
+# is wrapped once. The repair here is set to fewer endpoints and passes than
+# after the tree (JBD_GRT_REPAIR_TNS, JBD_GRT_REPAIR_PASSES). That did not
+# shorten it: in run r09 (5%, 50 passes) it took 43 minutes and ended at
+# -61 ps, in run r11 (1%, 10 passes) 44 minutes and -55 ps, since the pass
+# limit counts per endpoint and the repair keeps taking the worst one.
 set ::env(TNS_END_PERCENT) $::env(JBD_GRT_REPAIR_TNS)
 if {[info commands orfs_repair_timing_helper] eq ""} {
     rename repair_timing_helper orfs_repair_timing_helper
