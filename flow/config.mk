@@ -64,10 +64,11 @@ export JBD_GRT_ADJUST ?= M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.2 M7 0.2
 
 # detailed route
 # Two passes of the router (iterations 0 and 1; the value is the last
-# iteration). At this density a pass takes about 45 minutes on 14 threads and
-# up to 41 GB, and the trial netlist's second pass removed only a tenth of the
-# first pass's violations (r07, r09), so the first full pass stops there and
-# leaves its violations to the sign-off's routing and DRC checks.
+# iteration), so that the first full pass reaches GDS and sign-off in its
+# time: a pass takes about 45 to 50 minutes on 14 threads and up to 41 GB.
+# In run r11 the first pass left 48,957 violations and the second 6,928; the
+# passes after it have not been run, and the remaining violations stand in
+# the sign-off's routing and DRC checks.
 export DETAILED_ROUTE_END_ITERATION ?= 1
 
 # clock tree
