@@ -108,3 +108,12 @@ loaded and propagated clocks.
      - n/a
      - n/a
      - r10_netlist_checks.rst
+   * - r11
+     - GDS; the sign-off run was cut off after 13 checks
+     - -55.3 at global route
+     - -0.86 at global route
+     - +0.5 at global route
+     - 0 (20.8% used)
+     - 6,928 router violations after the second pass
+     - 62,428 um2 design area, 56% of the core with the macros
+     - r11_first_routed_pass.rst

@@ -8,20 +8,21 @@ page bitmap in DRAM through a 128-bit page-memory port. It is one flat ASAP7
 block at 900 MHz with 24 SRAM macros. The SoC carries four instances, one per
 colorant plane.
 
-![Placed layout](runs/images/jbd_placed.png)
+![Routed layout](runs/images/jbd_routed.png)
 
-The picture is the detailed placement of the frozen RTL (run r08): context
-banks in the south band with their drain and port registers in the channels
-between them, auxiliary banks in the centre, line buffers and symbol store in
-the north under the page port.
+The picture is the routed layout of the frozen RTL (run r11): context banks
+in the south band with their drain and port registers in the channels between
+them, auxiliary banks in the centre, line buffers and symbol store in the
+north under the page port; M2 to M7 signal wires over the standard-cell area.
 
-**The block is not signed off.** The frozen RTL meets its placed-timing target
-(r08) and has been carried through the clock tree and global routing with
-their repair (r09), where setup misses by 61 ps. Detailed routing, GDS and the
-whole sign-off run have not been done on it. The trial netlist's first full pass (r07) got through global
-routing without overflow, but its detailed routing was stopped by the
-out-of-memory killer in its second pass, so the block has no GDS and no
-sign-off run yet.
+**The block is not signed off.** The frozen RTL has been carried once through
+the whole flow to a GDS (r11): placement at density 0.60, the clock tree,
+global routing without overflow, two passes of detailed routing, fill and
+the GDS. The detailed route still holds 6,928 of the router's violations and
+setup missed by 55 ps at global route. The whole sign-off run on that result
+was cut off after 13 of its checks, when the machine it ran on was shut down
+(runs/r11_first_routed_pass.rst), and is being repeated from a clean
+checkout.
 
 ## Targets and results
 
