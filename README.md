@@ -35,21 +35,21 @@ checkout.
 | Mutants | 85% of 30, 70% of 20 in control | 93.3% and 90%; 4 survivors that change no output | `make mutants`, r08 |
 | Cells | about 50,000 | 128,679 at synthesis of the frozen RTL, ABC's buffers included | r08 |
 | Placed timing | func WNS no worse than -56 ps at SS with OCV, 33 ps uncertainty, ideal clocks | func -39.2 ps (TNS -1.38 ns), bist -22.0 ps, shift met | r08 |
-| Core clock | 900 MHz at SS and FF with OCV in func, bist and shift | after the tree: setup -85 ps (TNS -3.3 ns), hold +1.4 ps; at global route: setup -61 ps (TNS -0.20 ns), hold +0.6 ps; the flow's reports with both corners; detailed-routed timing not measured | r09 |
+| Core clock | 900 MHz at SS and FF with OCV in func, bist and shift | after the tree: setup -85 ps (TNS -3.3 ns), hold +1.4 ps (r09); at global route: setup -55.3 ps (TNS -0.86 ns), hold +0.5 ps (r11); the flow's reports with both corners; the sign-off's timing of the routed design has not run to its end | r09, r11 |
 | Register clock and crossings | 250 MHz; crossings bounded at 1.111 ns, each with a listed scheme | met at placement (r05); the crossings and structure checks pass on the placed frozen RTL | `signoff run --only crossings,structure`, r08 database |
 | Clock tree | macros joined to the register tree, trunk designed for the die | BUFx12 with clock wires on M5, a buffer for each macro beside its clock pin; register latencies 240 to 555 ps | r09 |
 | Outline | aspect 1.0 to 1.3 at 53% starting utilization | die 310.3 x 371.5 um, aspect 1.197, 53.5% at global placement | r08, CI |
 | Pin sides | page port north, code stream west, register port and interrupts south | as planned | `scripts/check_floorplan.tcl`, CI |
-| Scan | 12 chains within 2% of their mean | 12 chains of 1,266 and 1,267 flops at global placement | CI |
-| Vt mix | SLVT at most 32% of cells | 15.6% at global placement | `scripts/check_vt_mix.tcl`, CI |
-| Routing | no overflow, signals on M2 to M7 | global route without overflow (19.7% of the resources used); detailed routing not finished; the trial netlist's stopped in its second pass (31,533 violations at 60%) | r09, r07 |
-| Power | mesh on M8 and M9, IR drop within 2% | mesh on M8 and M9 with via stacks; IR drop not run | r08 |
-| Sign-off | SIGNOFF PASS in func, shift and bist at SS, TT and FF | not run on a routed database; the early sign-off passes at global placement | CI |
+| Scan | 12 chains within 2% of their mean | 12 chains of 1,266 and 1,267 flops, 0.07% off the mean, in the final database; every chain shifts in the final netlist | r11, CI |
+| Vt mix | SLVT at most 32% of cells | 15.80% in the final database | `scripts/check_vt_mix.tcl`, r11 |
+| Routing | no overflow, signals on M2 to M7 | global route without overflow (20.8% of the resources used); 6,928 of the router's violations after two passes of detailed routing | r11 |
+| Power | mesh on M8 and M9, IR drop within 2% | mesh on M8 and M9 with via stacks; the flow's own analysis reads 8.93 mV on VDD and 14.4 mV on VSS; the sign-off's power and ir checks have not run | r11 |
+| Sign-off | SIGNOFF PASS in func, shift and bist at SS, TT and FF | not signed off; on the routed design 13 checks passed before the run was cut off, the layout and timing checks were not reached | r11 |
 
 The figures come from the frozen RTL, commit 62f0de7, with the flow of commit
-85b0a43 through placement (r08) and of commit 8ab7b31 for the tree (r09),
-unless the row names r05 or r07, which are the trial netlist of commit
-059de2d. runs/runs.rst lists
+85b0a43 through placement (r08), of commit 8ab7b31 for the tree (r09) and of
+commit 3287ff7 for routing, GDS and the own checks (r11), unless the row names
+r05 or r07, which are the trial netlist of commit 059de2d. runs/runs.rst lists
 every run and its record.
 
 ## Using the repository
@@ -117,13 +117,14 @@ change needs a reason from a report, a review or a failing test.
 
 signoff/pending lists each miss with its figure. In short:
 
-- No routed database, GDS or whole sign-off run exists yet. The trial
-  netlist's detailed routing needs about an hour a pass on 8 threads and 38 GB
-  at this size (r07), and the next run changes placement density and the
-  global-route adjustments before routing the frozen RTL.
-- At global route setup misses by 61 ps (r09). The worst paths are the
-  enables of the formers' clock gates, whose clock pins arrive about 316 ps
-  before the registers that feed them.
+- The sign-off has not run to its end on a routed design. Detailed routing
+  stops after two passes to keep the whole run within a working day, and
+  leaves 6,928 of the router's violations (r11); further passes are next.
+- At global route setup misses by 55 ps (r11). The worst paths run through
+  the decision loop and into the enables of the formers' clock gates, whose
+  clock pins arrive about 316 ps before the registers that feed them (r09).
+- The sign-off's rtl check fails on the netlist because synthesis renames the
+  flops of small unpacked arrays (r10, signoff/pending).
 - The cell count is well over the 50,000 estimate: 128,679 at synthesis of the
   frozen RTL (logbook-jbd specification, Cells). It is within the size check's
   1.5 times the planned 100,000.
@@ -142,6 +143,5 @@ signoff/pending lists each miss with its figure. In short:
   (loaded before every use); and the abort term of the write-back entries'
   bank field (an entry's bank is read only while the entry is valid, and abort
   clears the valid bits).
-- The own checks have not run on a routed design. On the database after the
-  tree (r09) the chain trace, the run figures, the Vt share and the outline
-  pass; the four-state and scan shift simulations have not run on it.
+- The own checks pass on the routed design of r11: the chain trace, the scan
+  shift and four-state simulations, the Vt share and the outline.
