@@ -28,9 +28,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # synthesis
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+# Leave state machines in their RTL encoding, so that their flops keep their
+# names.
+export SYNTH_ARGS = -noabc -nofsm
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 export SYNTH_HIER_SEPARATOR = /
+export SYNTH_CANONICALIZE_TCL = $(JBD_FLOW)/synth_names.tcl
 
 # floorplan
 export CORE_UTILIZATION ?= 53
