@@ -17,13 +17,15 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
 # mesh
-# Each M8 strap lies exactly over a rail of its own net, so the stacks from
-# the rails beside it pass clear of it. The M9 pitch is under the narrowest
+# Each M8 strap lies midway between two rails, 75 nm clear of the stacks'
+# M8 pads on both, since the rule deck wants 40 nm between such edges. At an
+# offset of 0.095 the gap below was 35 nm, and over a rail pdngen leaves the
+# neighbouring rails without stacks. The M9 pitch is under the narrowest
 # channel between macros, so every rail segment meets straps of both nets.
 # The M9 offset puts both edges of each stack's 0.486 um M3 pad 18 nm from
 # the nearest M3 track wires. At an offset of 1.0 the right-hand gap was
 # 17 nm, and the router left a spacing violation beside most pads.
-add_pdn_stripe -grid core -layer M8 -width 0.08 -spacing 5.59 -pitch 11.34 -offset 0.095
+add_pdn_stripe -grid core -layer M8 -width 0.08 -spacing 5.59 -pitch 11.34 -offset 0.135
 add_pdn_stripe -grid core -layer M9 -width 0.5 -spacing 2.74 -pitch 6.48 -offset 0.999
 
 # stack vias
