@@ -117,3 +117,30 @@ loaded and propagated clocks.
      - 6,928 router violations after the second pass
      - 62,428 um2 design area, 56% of the core with the macros
      - r11_first_routed_pass.rst
+   * - r12
+     - GDS and the whole sign-off (a repeat of r11 from a clean checkout)
+     - -95.5 at SS, routed and extracted (func and bist)
+     - -3.73 (func)
+     - -7.9 at FF
+     - 0 (20.8% used)
+     - 6,928 router violations; the deck fails 16 of 19 judged rules; 211 LVS shorts
+     - 62,428 um2 design area, 148,176 cells without fill and taps
+     - r12_whole_signoff.rst
+   * - r13
+     - synthesis that keeps the register names, and the rtl check on it
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 133,072 cells, 58,550 um2 at synthesis
+     - r13_register_names.rst
+   * - r14
+     - placement with one site of cell padding, stopped there
+     - -116.8 after the placement repair
+     - -25.3
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r14_cell_padding_trial.rst

@@ -15,14 +15,16 @@ in the south band with their drain and port registers in the channels between
 them, auxiliary banks in the centre, line buffers and symbol store in the
 north under the page port; M2 to M7 signal wires over the standard-cell area.
 
-**The block is not signed off.** The frozen RTL has been carried once through
-the whole flow to a GDS (r11): placement at density 0.60, the clock tree,
-global routing without overflow, two passes of detailed routing, fill and
-the GDS. The detailed route still holds 6,928 of the router's violations and
-setup missed by 55 ps at global route. The whole sign-off run on that result
-was cut off after 13 of its checks, when the machine it ran on was shut down
-(runs/r11_first_routed_pass.rst), and is being repeated from a clean
-checkout.
+**The block is not signed off.** The frozen RTL has been carried through the
+whole flow to a GDS and the whole sign-off has run on it (r12, a repeat of
+r11 from a clean checkout). Bench, coverage, mutants, equivalence, gate-level
+simulation, crossings, structure, grid, power, parasitics and corners pass.
+Setup misses by 95.5 ps at SS and hold by 7.9 ps at FF, 456 pins break the
+slew limit, the detailed route stops after two passes with 6,928 of the
+router's violations, which the deck's DRC and LVS see too, and the rtl check
+fails on names that synthesis changed. Each miss stands in signoff/pending.
+Fixes for the supply grid's share of the DRC and router markers and for the
+register names are in the flow but have not been routed yet (r12, r13).
 
 ## Targets and results
 
@@ -35,21 +37,22 @@ checkout.
 | Mutants | 85% of 30, 70% of 20 in control | 93.3% and 90%; 4 survivors that change no output | `make mutants`, r08 |
 | Cells | about 50,000 | 128,679 at synthesis of the frozen RTL, ABC's buffers included | r08 |
 | Placed timing | func WNS no worse than -56 ps at SS with OCV, 33 ps uncertainty, ideal clocks | func -39.2 ps (TNS -1.38 ns), bist -22.0 ps, shift met | r08 |
-| Core clock | 900 MHz at SS and FF with OCV in func, bist and shift | after the tree: setup -85 ps (TNS -3.3 ns), hold +1.4 ps (r09); at global route: setup -55.3 ps (TNS -0.86 ns), hold +0.5 ps (r11); the flow's reports with both corners; the sign-off's timing of the routed design has not run to its end | r09, r11 |
+| Core clock | 900 MHz at SS and FF with OCV in func, bist and shift | routed and extracted: setup -95.5 ps at SS in func and bist (func TNS -3.73 ns, 320 endpoints), output setup -7.5 ps, hold -7.9 ps at FF (13 endpoints); met at TT, in shift setup, and for recovery, removal, gating and pulse width | `signoff`, r12 |
 | Register clock and crossings | 250 MHz; crossings bounded at 1.111 ns, each with a listed scheme | met at placement (r05); the crossings and structure checks pass on the placed frozen RTL | `signoff run --only crossings,structure`, r08 database |
 | Clock tree | macros joined to the register tree, trunk designed for the die | BUFx12 with clock wires on M5, a buffer for each macro beside its clock pin; register latencies 240 to 555 ps | r09 |
 | Outline | aspect 1.0 to 1.3 at 53% starting utilization | die 310.3 x 371.5 um, aspect 1.197, 53.5% at global placement | r08, CI |
 | Pin sides | page port north, code stream west, register port and interrupts south | as planned | `scripts/check_floorplan.tcl`, CI |
 | Scan | 12 chains within 2% of their mean | 12 chains of 1,266 and 1,267 flops, 0.07% off the mean, in the final database; every chain shifts in the final netlist | r11, CI |
 | Vt mix | SLVT at most 32% of cells | 15.80% in the final database | `scripts/check_vt_mix.tcl`, r11 |
-| Routing | no overflow, signals on M2 to M7 | global route without overflow (20.8% of the resources used); 6,928 of the router's violations after two passes of detailed routing | r11 |
-| Power | mesh on M8 and M9, IR drop within 2% | mesh on M8 and M9 with via stacks; the flow's own analysis reads 8.93 mV on VDD and 14.4 mV on VSS; the sign-off's power and ir checks have not run | r11 |
-| Sign-off | SIGNOFF PASS in func, shift and bist at SS, TT and FF | not signed off; on the routed design 13 checks passed before the run was cut off, the layout and timing checks were not reached | r11 |
+| Routing | no overflow, signals on M2 to M7 | global route without overflow (20.8% of the resources used); 6,928 of the router's violations after two passes of detailed routing; the deck's DRC fails 16 of 19 judged rules, LVS finds 211 shorts | r11, r12 |
+| Power | mesh on M8 and M9, IR drop within 2% | mesh on M8 and M9 with via stacks; the sign-off's power check passes (macro power from the specification's estimates); the flow's own drop analysis reads 8.93 mV on VDD and 14.4 mV on VSS; the sign-off's ir check had not reported | r11, r12 |
+| Sign-off | SIGNOFF PASS in func, shift and bist at SS, TT and FF | not signed off: drc, lvs and electrical fail, slack and rtl are open; placement, macros, routing, ir, clocks, sdc, constrained, exceptions and record had not reported when the figures were taken | r12 |
 
 The figures come from the frozen RTL, commit 62f0de7, with the flow of commit
 85b0a43 through placement (r08), of commit 8ab7b31 for the tree (r09) and of
-commit 3287ff7 for routing, GDS and the own checks (r11), unless the row names
-r05 or r07, which are the trial netlist of commit 059de2d. runs/runs.rst lists
+commit 3287ff7 for routing, GDS, the own checks and the sign-off (r11, r12),
+unless the row names r05 or r07, which are the trial netlist of commit
+059de2d. Later commits change synthesis and the supply grid (r12, r13). runs/runs.rst lists
 every run and its record.
 
 ## Using the repository
@@ -117,14 +120,25 @@ change needs a reason from a report, a review or a failing test.
 
 signoff/pending lists each miss with its figure. In short:
 
-- The sign-off has not run to its end on a routed design. Detailed routing
-  stops after two passes to keep the whole run within a working day, and
-  leaves 6,928 of the router's violations (r11); further passes are next.
-- At global route setup misses by 55 ps (r11). The worst paths run through
-  the decision loop and into the enables of the formers' clock gates, whose
-  clock pins arrive about 316 ps before the registers that feed them (r09).
-- The sign-off's rtl check fails on the netlist because synthesis renames the
-  flops of small unpacked arrays (r10, signoff/pending).
+- Setup misses by 95.5 ps at SS on the routed design (r12). The worst paths
+  run from the context store's drain registers into its write data, through
+  cells that the sizing repair chose for shorter wires than were routed. The
+  timing ECO on the routed database (flow/eco.tcl) has not run; it needs a
+  sizing and slew repair ahead of its timing repair, and a clean route.
+- Hold misses by 7.9 ps at FF on 13 scan inputs, and 456 pins break the
+  0.32 ns slew limit at SS, worst the clock gates' test-enable pins (r12).
+- Detailed routing stops after two passes and leaves 6,928 violations (r11,
+  r12). 1,496 of them stood at the supply stacks' M3 pads, and 1,190 of the
+  deck's markers beside the M8 straps; the grid now clears both (commits
+  21b4008 and f44506a), but it has not been routed again. Further router
+  passes are next.
+- The rtl check fails because synthesis renamed small arrays, merged equal
+  flops and recoded state machines. The synthesis of commit 6537dbb keeps the
+  names and passes the check on its netlist (r13); it adds 1.0% of cell area,
+  so the core that 53% utilization gives grows with it.
+- The checks placement, macros, routing, ir, clocks, sdc, constrained and
+  exceptions had not reported on the routed design when these figures were
+  taken (r12).
 - The cell count is well over the 50,000 estimate: 128,679 at synthesis of the
   frozen RTL (logbook-jbd specification, Cells). It is within the size check's
   1.5 times the planned 100,000.
