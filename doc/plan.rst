@@ -775,6 +775,12 @@ the outline is:
    * - utilization at the start of placement
      - 53.0%
 
+The synthesis that keeps every register's RTL name for the register-by-register
+comparison with the RTL adds 0.8% to the instance area at the floorplan
+(60,129 um\ :sup:`2` against 59,656). With the RTL unchanged, the core at 53%
+grows to 113,300 um\ :sup:`2`, and the outline becomes 311.478 um by
+372.974 um (116,172 um\ :sup:`2`, aspect 1.197).
+
 .. list-table::
    :header-rows: 1
    :widths: 26 40 34

@@ -35,15 +35,15 @@ register names are in the flow but have not been routed yet (r12, r13).
 | Memory BIST | March C- on 24 macros within 45,000 cycles, flags readable | 20,490 cycles, all 24 flags clear | bench bist, r08 |
 | Coverage | 90% of lines and branches | lines 96.2%, branches 94.6% | `make coverage`, r08 |
 | Mutants | 85% of 30, 70% of 20 in control | 93.3% and 90%; 4 survivors that change no output | `make mutants`, r08 |
-| Cells | about 50,000 | 128,679 at synthesis of the frozen RTL, ABC's buffers included | r08 |
+| Cells | about 50,000 | 128,679 at synthesis of the frozen RTL, ABC's buffers included (r08); 133,072 with the synthesis that keeps register names (r13) | r08, r13 |
 | Placed timing | func WNS no worse than -56 ps at SS with OCV, 33 ps uncertainty, ideal clocks | func -39.2 ps (TNS -1.38 ns), bist -22.0 ps, shift met | r08 |
 | Core clock | 900 MHz at SS and FF with OCV in func, bist and shift | routed and extracted: setup -95.5 ps at SS in func and bist (func TNS -3.73 ns, 320 endpoints), output setup -7.5 ps, hold -7.9 ps at FF (13 endpoints); met at TT, in shift setup, and for recovery, removal, gating and pulse width | `signoff`, r12 |
 | Register clock and crossings | 250 MHz; crossings bounded at 1.111 ns, each with a listed scheme | met at placement (r05); the crossings and structure checks pass on the placed frozen RTL | `signoff run --only crossings,structure`, r08 database |
 | Clock tree | macros joined to the register tree, trunk designed for the die | BUFx12 with clock wires on M5, a buffer for each macro beside its clock pin; register latencies 240 to 555 ps | r09 |
-| Outline | aspect 1.0 to 1.3 at 53% starting utilization | die 310.3 x 371.5 um, aspect 1.197, 53.5% at global placement | r08, CI |
+| Outline | aspect 1.0 to 1.3 at 53% starting utilization | die 310.3 x 371.5 um, aspect 1.197, 53.5% at global placement (r08 to r12); 311.5 x 373.0 um, 53.51%, with the synthesis that keeps register names (CI of commit f44506a) | r08, CI |
 | Pin sides | page port north, code stream west, register port and interrupts south | as planned | `scripts/check_floorplan.tcl`, CI |
-| Scan | 12 chains within 2% of their mean | 12 chains of 1,266 and 1,267 flops, 0.07% off the mean, in the final database; every chain shifts in the final netlist | r11, CI |
-| Vt mix | SLVT at most 32% of cells | 15.80% in the final database | `scripts/check_vt_mix.tcl`, r11 |
+| Scan | 12 chains within 2% of their mean | 12 chains of 1,266 and 1,267 flops, 0.07% off the mean, in the final database; every chain shifts in the final netlist (r12); 1,300 and 1,301 at global placement with the synthesis that keeps register names (CI of commit f44506a) | r12, CI |
+| Vt mix | SLVT at most 32% of cells | 15.80% in the final database | `scripts/check_vt_mix.tcl`, r12 |
 | Routing | no overflow, signals on M2 to M7 | global route without overflow (20.8% of the resources used); 6,928 of the router's violations after two passes of detailed routing; the deck's DRC fails 16 of 19 judged rules, LVS finds 211 shorts | r11, r12 |
 | Power | mesh on M8 and M9, IR drop within 2% | mesh on M8 and M9 with via stacks; the sign-off's power check passes (macro power from the specification's estimates); the flow's own drop analysis reads 8.93 mV on VDD and 14.4 mV on VSS; the sign-off's ir check had not reported | r11, r12 |
 | Sign-off | SIGNOFF PASS in func, shift and bist at SS, TT and FF | not signed off: drc, lvs and electrical fail, slack and rtl are open; placement, macros, routing, ir, clocks, sdc, constrained, exceptions and record had not reported when the figures were taken | r12 |
@@ -115,6 +115,13 @@ The RTL is frozen at commit 62f0de7 (logbook-jbd specification, RTL freeze).
 The outline that 53% starting utilization gives is 310.265 x 371.518 um, a die
 of 115,270 um2 and a core of 112,429 um2, aspect 1.197. After freeze an RTL
 change needs a reason from a report, a review or a failing test.
+
+The synthesis of commit 6537dbb keeps every register's RTL name, which the
+rtl check needs (r13). It adds 0.8% to the instance area at the floorplan
+(60,129 um2 against 59,656), so the outline that 53% gives grows to 311.478 x
+372.974 um, a die of 116,172 um2 and a core of 113,300 um2, aspect 1.197
+(the flow through global placement in the CI run of commit f44506a). The RTL
+is unchanged. Runs r08 to r12 have the outline at freeze.
 
 ## Open items
 
