@@ -129,9 +129,12 @@ reported:
    * - lvs
      - FAIL
      - 211 shorts, from the router's shorts
-   * - placement, macros, routing, ir, clocks, sdc, constrained,
-       exceptions, levels, goals, faults, record
-     - not reported when this record was written
+   * - ir, macros, constrained, clocks, sdc
+     - PASS
+     - static drop with ideal supplies over the M9 pin shapes
+   * - placement, routing, exceptions, levels, goals, faults, record
+     - not reported when this record was written; routing was still
+       checking its tiles after 150 minutes
      -
 
 
