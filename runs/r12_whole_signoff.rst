@@ -47,7 +47,7 @@ Stage times
      - 12 min
      -
    * - sign-off
-     - over 115 min, not ended when this record was written
+     - 169 min
      -
 
 Router violations by cause
@@ -88,8 +88,14 @@ is in commit 21b4008 and has not been routed yet.
 Sign-off
 --------
 
-``signoff run signoff/jbd.toml -j 14 --record``, in the order the checks
-reported:
+``signoff run signoff/jbd.toml -j 14 --record`` ended with::
+
+    SIGNOFF FAIL jbd (not signed off): 22 passed; failed: routing, drc, lvs,
+    electrical; open: rtl, slack; not applicable: frozen, antenna, rebuilt,
+    levels, faults, record
+
+It gives 135.28 mW at TT on the workload, with the macros at the
+specification's estimates. The checks, in the order they reported:
 
 .. list-table::
    :header-rows: 1
@@ -132,10 +138,17 @@ reported:
    * - ir, macros, constrained, clocks, sdc
      - PASS
      - static drop with ideal supplies over the M9 pin shapes
-   * - placement, routing, exceptions, levels, goals, faults, record
-     - not reported when this record was written; routing was still
-       checking its tiles after 150 minutes
-     -
+   * - placement, exceptions, goals
+     - PASS
+     - 20 exceptions over 566 endpoints, each with its reason
+   * - routing
+     - FAIL
+     - 31 of 35 items: the router's markers, such as 2,475 M2 end-of-line
+       keep-outs and 105 V3 cut spacings, checked afresh in 10,159 s
+   * - levels, faults, record
+     - not applicable
+     - no hardened block, no fault listed; the 17 figures were written to
+       runs/signoff.csv
 
 
 Timing

@@ -18,8 +18,8 @@ north under the page port; M2 to M7 signal wires over the standard-cell area.
 **The block is not signed off.** The frozen RTL has been carried through the
 whole flow to a GDS and the whole sign-off has run on it (r12, a repeat of
 r11 from a clean checkout). Bench, coverage, mutants, equivalence, gate-level
-simulation, crossings, structure, grid, macros, power, ir, parasitics,
-corners, clocks, sdc and constrained pass.
+simulation, crossings, structure, placement, grid, macros, power, ir,
+parasitics, corners, clocks, sdc, constrained and exceptions pass.
 Setup misses by 95.5 ps at SS and hold by 7.9 ps at FF, 456 pins break the
 slew limit, the detailed route stops after two passes with 6,928 of the
 router's violations, which the deck's DRC and LVS see too, and the rtl check
@@ -46,8 +46,8 @@ register names are in the flow but have not been routed yet (r12, r13).
 | Scan | 12 chains within 2% of their mean | 12 chains of 1,266 and 1,267 flops, 0.07% off the mean, in the final database; every chain shifts in the final netlist (r12); 1,300 and 1,301 at global placement with the synthesis that keeps register names (CI of commit f44506a) | r12, CI |
 | Vt mix | SLVT at most 32% of cells | 15.80% in the final database | `scripts/check_vt_mix.tcl`, r12 |
 | Routing | no overflow, signals on M2 to M7 | global route without overflow (20.8% of the resources used); 6,928 of the router's violations after two passes of detailed routing; the deck's DRC fails 16 of 19 judged rules, LVS finds 211 shorts | r11, r12 |
-| Power | mesh on M8 and M9, IR drop within 2% | mesh on M8 and M9 with via stacks; the sign-off's power check passes (macro power from the specification's estimates); the sign-off's ir check passes; the flow's own drop analysis reads 8.93 mV on VDD and 14.4 mV on VSS | r11, r12 |
-| Sign-off | SIGNOFF PASS in func, shift and bist at SS, TT and FF | not signed off: drc, lvs and electrical fail, slack and rtl are open; placement, routing, exceptions and record had not reported when the figures were taken | r12 |
+| Power | mesh on M8 and M9, IR drop within 2% | mesh on M8 and M9 with via stacks; the sign-off's power check passes, 135.28 mW with the macros at the specification's estimates; the sign-off's ir check passes; the flow's own drop analysis reads 8.93 mV on VDD and 14.4 mV on VSS | r11, r12 |
+| Sign-off | SIGNOFF PASS in func, shift and bist at SS, TT and FF | not signed off: `SIGNOFF FAIL`, 22 checks pass, routing, drc, lvs and electrical fail, rtl and slack are open | r12 |
 
 The figures come from the frozen RTL, commit 62f0de7, with the flow of commit
 85b0a43 through placement (r08), of commit 8ab7b31 for the tree (r09) and of
@@ -144,8 +144,6 @@ signoff/pending lists each miss with its figure. In short:
   flops and recoded state machines. The synthesis of commit 6537dbb keeps the
   names and passes the check on its netlist (r13); it adds 1.0% of cell area,
   so the core that 53% utilization gives grows with it.
-- The checks placement, routing and exceptions had not reported on the
-  routed design when these figures were taken (r12).
 - The cell count is well over the 50,000 estimate: 128,679 at synthesis of the
   frozen RTL (logbook-jbd specification, Cells). It is within the size check's
   1.5 times the planned 100,000.
