@@ -79,6 +79,8 @@ export JBD_ECO_SETUP_MARGIN = 10
 export JBD_ECO_HOLD_MARGIN = 10
 export JBD_ECO_ITERATIONS = 1000
 export JBD_ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
+# clock pins with more slew than this at SS get a clock buffer beside them (ps)
+export JBD_ECO_CLOCK_SLEW = 55
 
 # clock tree
 # BUFx12f switches about 7 ps a stage faster than BUFx12 at SS, for twice

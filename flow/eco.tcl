@@ -45,6 +45,10 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# Register clock pins far down a leaf net get a clock buffer beside them.
+source $::env(JBD_FLOW)/clock_leaf.tcl
+jbd_pad_far_clock_sinks $::env(JBD_ECO_CLOCK_SLEW) ECO
+
 # Repair slew and capacitance first, test_mode's net included, which the
 # flow SDC holds at 0.
 unset_case_analysis [get_ports test_mode]
@@ -118,7 +122,52 @@ foreach net [$block getNets] {
 }
 puts "ECO: $rerouted nets lose their wires"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1
+orfs_write_db $::env(RESULTS_DIR)/5_2_eco_unrouted.odb
+
+# The router can stop in its first iteration on a pin without an access
+# point (DRT-1231), on a net beside a changed cell whose wires were kept.
+# Its message names the pin: that net loses its wires too, and the route
+# runs again, at most four times. Any other error, or a repeated pin, stops
+# the ECO.
+proc jbd_pins_without_access {} {
+    set log [open $::env(LOG_DIR)/5_2_eco.log]
+    set text [read $log]
+    close $log
+    set pins {}
+    foreach {all pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+        dict set pins $pin 1
+    }
+    return [dict keys $pins]
+}
+set done_pins {}
+for {set attempt 1} {1} {incr attempt} {
+    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt \
+        -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1} message]
+    if {!$failed} {
+        break
+    }
+    set pins {}
+    foreach pin [jbd_pins_without_access] {
+        if {$pin ni $done_pins} {
+            lappend pins $pin
+        }
+    }
+    if {![llength $pins] || $attempt >= 4} {
+        error "ECO: detailed_route failed on attempt $attempt: $message"
+    }
+    foreach pin $pins {
+        lappend done_pins $pin
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL"} {
+            error "ECO: DRT-1231 names $pin, which is no instance pin"
+        }
+        set net [$iterm getNet]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "ECO: attempt $attempt stopped at $pin; net [$net getName] loses its wires"
+    }
+}
 
 jbd_extract after
 jbd_report "after rerouting, extracted"
