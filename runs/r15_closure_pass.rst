@@ -135,6 +135,21 @@ endpoints under the 30 ps margin), against r12's -55.3 ps, in 471 s against
 r12's 42 minutes, since the setup repair stops after 400 iterations. Hold
 repair added 510 buffers and met its 10 ps margin.
 
+The sign-off's rtl check on the global-route database
+-----------------------------------------------------
+
+``signoff run signoff/jbd.toml --only rtl -D stage=5_1_grt`` (2,072 s) on
+r15's 5_1_grt.odb: ports, 223 of 223 outputs, 15,899 of 15,900 registers'
+next states, 15,610 of 15,610 registers' clocks and resets, and 2,074 of
+2,074 macro inputs proved equal to the RTL, with 0 differences in 64 random
+runs of 20,000 cycles. The one register not proved
+(u_page_path.u_page_engine.window_have[9]) rests on the random runs, and the
+check compares with scan_en and test_mode at 0 only, leaving the 12 scan
+outputs out. The check's only miss was the pending row itself, which
+nothing failed under; the row was taken out. r12 failed the same check on
+4,983 of 15,653 next states: the synthesis that keeps register names
+carried through placement, the tree and global routing.
+
 Detailed route
 --------------
 
