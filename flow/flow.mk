@@ -24,7 +24,7 @@ ORFS = $(MAKE) -j1 --no-print-directory $(ORFS_ARGS)
 STAGE_REUSE = python3 scripts/stage_reuse.py --results $(FLOW_RESULTS)
 
 define flow_stage
-	$(STAGE_REUSE) check $(1) $(3) -- $(ORFS_ARGS)
+	$(STAGE_REUSE) $(3) check $(1) -- $(ORFS_ARGS)
 	if [ -f $(FLOW_RESULTS)/$(1).pending ]; then $(2); fi
 	$(STAGE_REUSE) record $(1)
 endef
@@ -100,7 +100,10 @@ flow-image:
 ADOPT_STAGES ?=
 flow-adopt:
 	@test -n "$(ADOPT_STAGES)" || { echo "flow-adopt: name the stages with ADOPT_STAGES"; exit 1; }
-	for stage in $(ADOPT_STAGES); do $(STAGE_REUSE) adopt $$stage -- $(ORFS_ARGS) || exit 1; done
+	for stage in $(ADOPT_STAGES); do \
+	  inputs=; if [ $$stage = route ]; then inputs="$(ROUTE_INPUTS)"; fi; \
+	  $(STAGE_REUSE) $$inputs adopt $$stage -- $(ORFS_ARGS) || exit 1; \
+	done
 
 flow-clean:
 	rm -rf $(FLOW_WORK)
