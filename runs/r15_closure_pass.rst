@@ -166,11 +166,22 @@ Detailed route
      - 5,464 violations, 52.4 min, 41.3 GB
      - 6,928, 53.4 min, 41.3 GB
    * - third
-     - 3,670 violations, 24.0 min
+     - 3,670 violations, 25.4 min
      - not run
    * - fourth
-     - running at this record's commit (2,671 at 30% of it)
+     - 115 violations, 12.0 min
      - not run
+   * - fifth to 35th
+     - 29, 15, 15, 2, then 2 and 1 for 25 passes, 0 after the 35th; 20 min
+       in all
+     - not run
+
+The first route was stopped in its fourth pass, when all runs on the
+machine were stopped; it was run again from the global-route database and
+repeated the first three passes' counts exactly (46,495, 5,464,
+3,670). It ended with 0 violations after 35 passes: 8.3 min of pin access
+and 156.7 min of passes, 2 h 49 min in all, peak 41.5 GB resident on 12
+threads.
 
 The second pass left 21% fewer violations than r12's, in line with the
 1,496 markers at the supply stacks' M3 pads that the grid's new M9 offset
@@ -214,9 +225,9 @@ of each ORFS step.
      - 48.3 min
      - 6.3 GB
      - 62 min
-   * - detailed route, pin access and two passes
-     - 8 + 120 min for three passes; later passes running at this record's commit
-     - 41.3 GB
+   * - detailed route, pin access and passes to 0 violations
+     - 8.3 + 156.7 min (35 passes), 2 h 49 min in all
+     - 41.5 GB
      - 6 + 93 min on 14 threads, 41.3 GB
 
 The placement and tree stages took longer than in r12: the 20% slew and
