@@ -87,9 +87,6 @@ export JBD_ECO_CLOCK_SLEW = 55
 # the input capacitance; with it the registers' mean insertion fell from 542
 # to 502 ps at SS on the r11 placement (placement parasitics).
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
-# clock pins with more slew than this at SS in the tree's estimate get a clock
-# buffer beside them after the tree (ps; flow/clock_leaf.tcl)
-export JBD_CTS_CLOCK_SLEW = 55
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(JBD_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(JBD_FLOW)/post_cts.tcl

@@ -129,13 +129,6 @@ detailed_placement
 set clock_tree_built 1
 source $::env(JBD_SDC)
 estimate_parasitics -placement
-
-# a clock buffer beside each clock pin that a leaf net reaches too slowly
-source $::env(JBD_FLOW)/clock_leaf.tcl
-if {[jbd_pad_far_clock_sinks $::env(JBD_CTS_CLOCK_SLEW) CTS]} {
-    detailed_placement
-    estimate_parasitics -placement
-}
 report_clock_skew
 
 # repair setup at both corners
