@@ -81,6 +81,8 @@ export JBD_ECO_ITERATIONS = 1000
 export JBD_ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
 # clock pins with more slew than this at SS get a clock buffer beside them (ps)
 export JBD_ECO_CLOCK_SLEW = 55
+# buffer for the far drivers and loads of output gates moved to their ports
+export JBD_ECO_PORT_BUFFER = BUFx12f_ASAP7_75t_SL
 
 # clock tree
 # BUFx12f switches about 7 ps a stage faster than BUFx12 at SS, for twice

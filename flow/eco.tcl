@@ -49,6 +49,10 @@ global_route -start_incremental
 source $::env(JBD_FLOW)/clock_leaf.tcl
 jbd_pad_far_clock_sinks $::env(JBD_ECO_CLOCK_SLEW) ECO
 
+# Output gates of failing outputs beside their ports.
+source $::env(JBD_FLOW)/port_gates.tcl
+jbd_pull_port_gates ECO
+
 # Repair slew and capacitance first, test_mode's net included, which the
 # flow SDC holds at 0.
 unset_case_analysis [get_ports test_mode]
@@ -78,6 +82,7 @@ for {set round 0} {$round < 4} {incr round} {
     }
 }
 puts "ECO: $padded hold pads at endpoints"
+global_connect
 jbd_report "after repair, before rerouting"
 
 # Legalize with the unchanged cells locked.
