@@ -85,13 +85,14 @@ puts "ECO: $padded hold pads at endpoints"
 global_connect
 jbd_report "after repair, before rerouting"
 
-# Legalize with the unchanged cells locked.
+# Legalize with the unchanged cells locked: new, resized and moved cells
+# are placed again.
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] ||
-        [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    if {![dict exists $before $name] || [dict get $before $name] ne
+        [list [[$inst getMaster] getName] [$inst getLocation]]} {
         dict set changed $name 1
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
