@@ -188,6 +188,53 @@ The second pass left 21% fewer violations than r12's, in line with the
 removed. The router's peak memory barely follows its threads: 41.3 GB on
 12 threads as on 14.
 
+The ECO on the routed database
+------------------------------
+
+flow/eco.tcl on the router's database, extracted with the platform's via
+resistances, both corners loaded (SS figures; margins 10 ps for setup and
+hold, 10% for slew and capacitance).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - extracted, before any change
+     - setup -111.9 ps, TNS -19.40 ns (1,089 endpoints under the 10 ps
+       margin); hold -21.2 ps at one endpoint; 14 pins over the 320 ps slew
+       limit (r12's sign-off: 456)
+   * - far clock sinks
+     - one clock pin over 55 ps: the generic-context flop 117 um from its
+       leaf buffer, 57.9 ps extracted (108 ps in the tree's estimate); a
+       BUFx12f beside it
+   * - output gates moved to their ports
+     - pm_wr_valid (-42.3 ps) and pm_rdata_ready (-22.7 ps): each NOR2 that
+       joins the port reset's mask with the valid sat about 115 um south of
+       its pin beside the valid's register, so the mask net ran down to it
+       and the output ran back up through seven wire buffers. Both gates
+       and their output buffers moved to the pins, 5 wire buffers removed,
+       6 buffers added at the far drivers and loads
+   * - repair_design
+     - 44 buffers in 37 nets, 3 cells resized
+   * - repair_timing -setup (1,700 iterations)
+     - -11.0 ps at u_write_request out_data[146], TNS -0.15 ns with the
+       margin; 1,005 cells resized, 25 cloned
+   * - repair_timing -hold
+     - 223 buffers; hold +10.0 ps, no pads needed
+
+Attempts before the one that ran through:
+
+- the stage stopped at once: the stage reuse's argument parser did not take
+  the route stage's extra inputs after its action (fixed in the flow's
+  make file);
+- the second was stopped in its hold repair by hand, once the extracted
+  paths showed the two outputs' gates far from their pins: the gate move was
+  added before its reroute rather than after;
+- the third stopped at check_placement: the moved gates and buffers kept
+  their old masters, so the legalization had locked them off the site grid.
+  Moved cells are now legalized with the new ones.
+
 Stage times
 -----------
 
