@@ -30,10 +30,13 @@ that keeps register names, the supply grid clear of the router's and the
 deck's markers, a buffered test_mode net, the port reset at the page-memory
 strip, a clock tree with faster buffers and macro chains, margins in the
 repairs, the router run to convergence, and a timing ECO on the routed
-database. The ECO brought r12's routed database from -95.5 ps to +9.3 ps of
-setup and from -11.5 to 0.0 ps of hold before its reroute (r16). Run r15
-carries all of it through the flow; its figures so far are in
-runs/r15_closure_pass.rst, and it has not reached the sign-off.
+database. Run r15 carries all of it: its detailed route converged to 0 of
+the router's violations after 35 passes, and the sign-off's rtl check passes
+on its global-route netlist. Extracted after the route, it missed setup by
+111.9 ps at SS with 14 slew misses; the ECO moved the two page-port output
+gates to their pins and repaired setup to -11.0 ps and hold to +10 ps before
+its reroute. The ECO's reroute, the GDS and the sign-off of r15 have not
+finished; its figures are in runs/r15_closure_pass.rst.
 
 ## Targets and results
 
@@ -53,7 +56,7 @@ runs/r15_closure_pass.rst, and it has not reached the sign-off.
 | Pin sides | page port north, code stream west, register port and interrupts south | as planned | `scripts/check_floorplan.tcl`, CI |
 | Scan | 12 chains within 2% of their mean | 12 chains of 1,266 and 1,267 flops, 0.07% off the mean, in the final database; every chain shifts in the final netlist (r12); 1,300 and 1,301 at global placement with the synthesis that keeps register names (CI of commit f44506a) | r12, CI |
 | Vt mix | SLVT at most 32% of cells | 15.80% in the final database | `scripts/check_vt_mix.tcl`, r12 |
-| Routing | no overflow, signals on M2 to M7 | r15: global route without overflow (21.06% used), detailed route to convergence not yet finished; r12: 6,928 of the router's violations after two passes, the deck's DRC fails 16 of 19 judged rules, LVS finds 211 shorts | r12, r15 |
+| Routing | no overflow, signals on M2 to M7 | r15: global route without overflow (21.06% used), detailed route converged to 0 violations after 35 passes; not yet judged by the sign-off. r12: 6,928 of the router's violations after two passes, the deck's DRC fails 16 of 19 judged rules, LVS finds 211 shorts | r12, r15 |
 | Power | mesh on M8 and M9, IR drop within 2% | mesh on M8 and M9 with via stacks; the sign-off's power check passes, 135.28 mW with the macros at the specification's estimates; the sign-off's ir check passes; the flow's own drop analysis reads 8.93 mV on VDD and 14.4 mV on VSS | r11, r12 |
 | Sign-off | SIGNOFF PASS in func, shift and bist at SS, TT and FF | not signed off: `SIGNOFF FAIL`, 22 checks pass, routing, drc, lvs and electrical fail, rtl and slack are open | r12 |
 
@@ -149,12 +152,19 @@ placement in CI). Runs r08 to r12 have the smaller outline of 310.265 x
 
 signoff/pending lists each miss with its figure. In short:
 
-- Setup misses by 95.5 ps at SS on r12's routed design. The worst paths
-  run from the context store's drain registers into its write data; an RTL
-  cut of that path needs a registered drain choice, which changes the
-  write-back pipeline and has not been made (r18). The ECO on extracted
-  wires repairs r12's misses before rerouting (r16); its route has not
-  completed on any run yet.
+- Setup misses by 95.5 ps at SS on r12's routed design, the last one that
+  the sign-off has judged. On r15's route, extracted, it missed by 111.9 ps
+  (TNS -19.4 ns), again led by the context store's drain registers into
+  its write data; an RTL cut of that path needs a registered drain choice,
+  which changes the write-back pipeline and has not been made (r18). The
+  ECO repaired r15 to -11.0 ps before its reroute, worst at the page write
+  request's data registers; the figure after the reroute and the sign-off's
+  are not yet measured.
+- The page port's masked outputs: global placement put the gates that join
+  the port reset's mask with pm_wr_valid and pm_rdata_ready about 115 um
+  from their pins (-42.3 and -22.7 ps, r15 extracted). The ECO moves such a
+  gate and its output buffer to the pin; the placement itself still puts
+  them far away.
 - In r15 the placement repair ended at -127 ps against r12's -21.7 ps, on
   the macros' write data behind the BIST collars; after the tree both runs
   stand near -87 ps. The clock gates' enable paths start the tree's repair
@@ -162,17 +172,21 @@ signoff/pending lists each miss with its figure. In short:
   registers.
 - Hold misses by 7.9 ps at FF on 13 scan inputs, and 456 pins break the
   0.32 ns slew limit at SS, worst the clock gates' test-enable pins (r12).
-  The test_mode net is buffered from r15 on, and the ECO pads the hold
-  misses that repair leaves.
+  The test_mode net is buffered from r15 on: r15's route, extracted, has 14
+  pins over the limit, which the ECO repairs with its hold misses.
 - Detailed routing stopped after two passes in r12 and left 6,928
-  violations; 1,496 of them stood at the supply stacks' M3 pads, and 1,190 of
-  the deck's markers beside the M8 straps. The grid clears both from commits
-  21b4008 and f44506a, and the router runs to convergence from r15 on.
-- The rtl check fails on r12's netlist. The synthesis of commit 6537dbb keeps
-  the names and passes the check on its netlist (r13); r15 is the first
-  layout built from it.
-- The gated registers' clock slew reads 108 ps in r15's tree at SS with
-  placement parasitics, over the sign-off's 60 ps at TT (r15).
+  violations, which the deck's DRC and LVS saw too. r15's route, with the
+  grid fixes of commits 21b4008 and f44506a, converged to 0 violations after
+  35 passes (2 h 49 min, 41.5 GB on 12 threads); the sign-off's routing,
+  drc and lvs checks have not run on it.
+- The rtl check failed on r12's netlist. With the synthesis that keeps
+  register names it passes on r15's global-route netlist (the sign-off's
+  check, 15,899 of 15,900 next states proved and the last on random runs);
+  its pending row is gone.
+- The gated registers' clock slew of 108 ps in r15's tree estimate is one
+  flop 117 um from its leaf buffer (57.9 ps at SS once routed and
+  extracted). The ECO gives such a clock pin a buffer of its own; the tree
+  itself still leaves it there.
 - The hand-off views are built by `make handoff` but not committed, since no
   run has reached a final database with the current flow (jbd:rebuilt in
   signoff/pending).
@@ -198,4 +212,10 @@ signoff/pending lists each miss with its figure. In short:
   bank field (an entry's bank is read only while the entry is valid, and abort
   clears the valid bits).
 - The own checks pass on the routed design of r11: the chain trace, the scan
-  shift and four-state simulations, the Vt share and the outline.
+  shift and four-state simulations, the Vt share and the outline. They have
+  not run on r15.
+- A whole `make signoff` from a clean checkout does not fit in about 6
+  hours: in r15 the flow to the router's database took 5.6 hours on this
+  machine (detailed routing 2 h 49 min of it), before the ECO, the GDS and
+  the sign-off (2.8 h in r12). Stage reuse lets a run go on from its last
+  stage in a later session.
