@@ -282,16 +282,23 @@ capacitance margins made the placement's repair_design take 739 s, and the
 30 ps setup margin widened the tree's setup repair to 26 minutes. The
 global-route repair's cap saved 35 minutes.
 
-Not yet run on r15: the end of detailed routing, the ECO, fillers, GDS, the
-own checks and the sign-off.
+The ECO took 28 minutes from loading the router's database to the end of
+its repairs (extraction about 12 minutes of it, peak 6.3 GB), then 8
+minutes of pin access before its reroute.
+
+Not yet run on r15 at this record's commit: the end of the ECO's reroute and
+its extraction, the fillers, GDS, the own checks and the sign-off.
 
 Next
 ----
 
-- Finish the route, then the ECO on its database alone on the machine, the
-  fillers, GDS, the own checks and the sign-off.
+- Finish the ECO's reroute (its database before the reroute is kept as
+  5_2_eco_unrouted.odb), then the fillers, GDS, the own checks, the hand-off
+  views and the whole sign-off, all from the stamped stages.
+- The page write request's data registers (-11.0 ps after the ECO's
+  repair) and the context store's drain path, which the ECO repairs but the
+  placement does not avoid.
 - Separate what costs the placement repair against r12 (margins, the
   register names) at placement, before another full run.
 - The clock gates' enable paths (-475 ps before the tree's repair): their
   clock pins arrive about 190 ps before their registers.
-- The gated registers' clock slew of 108 ps in the tree's estimate.

@@ -145,15 +145,20 @@ loaded and propagated clocks.
      - n/a
      - r14_cell_padding_trial.rst
    * - r15
-     - global route; detailed route running (clean build of commit 31aed8f)
+     - the ECO on the routed database, up to its reroute (clean build of
+       commit 31aed8f; detailed route and ECO with the flow of commit
+       b897546)
      - -127.1 after the placement repair, -87.3 after the tree, -72.6 at
-       global route
-     - -12.2, -6.02, -6.21
-     - +10 at global route (510 buffers), 7,330 buffers after the tree
+       global route, -111.9 routed and extracted, -11.0 after the ECO's
+       repair before its reroute
+     - -12.2, -6.02, -6.21, -19.40, -0.15
+     - +10 at global route (510 buffers), -21.2 routed and extracted, +10.0
+       after the ECO's repair (223 buffers)
      - 0 (21.06% used)
      - router: 46,495 after the first pass, 5,464 after the second (r12
-       6,928), 3,670 after the third; later passes running
-     - 4,015 slew buffers at placement (+1.4%)
+       6,928), 0 after the 35th
+     - 4,015 slew buffers at placement (+1.4%); ECO: 1,049 cells new,
+       resized or moved, 2,301 nets rerouted
      - r15_closure_pass.rst
    * - r16
      - the ECO on r12's router database, up to its reroute (the route was
