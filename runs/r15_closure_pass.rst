@@ -283,7 +283,7 @@ capacitance margins made the placement's repair_design take 739 s, and the
 global-route repair's cap saved 35 minutes.
 
 The ECO took 28 minutes from loading the router's database to the end of
-its repairs (extraction about 12 minutes of it, peak 6.3 GB), then 8
+its repairs (peak 6.3 GB resident), then 8
 minutes of pin access before its reroute.
 
 Not yet run on r15 at this record's commit: the end of the ECO's reroute and
