@@ -5,33 +5,7 @@ load_design 5_2_route_drt.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Give the cut layers the platform's via resistances. The technology LEF has
-# none, so extraction would leave every via at zero ohms.
-set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
-foreach line [split [read $rc_file] \n] {
-    if {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> via kilohms]} {
-        [[ord::get_db_tech] findLayer $via] setResistance [expr {$kilohms * 1000.0}]
-    }
-}
-close $rc_file
-
-proc jbd_extract {tag} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef $::env(RESULTS_DIR)/5_2_eco_$tag.spef
-    write_spef $spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef
-    }
-}
-
-proc jbd_report {tag} {
-    puts "ECO $tag: setup WNS [format %.1f [worst_slack -max]] ps,\
-        TNS [format %.1f [total_negative_slack -max]] ps;\
-        hold WNS [format %.1f [worst_slack -min]] ps,\
-        TNS [format %.1f [total_negative_slack -min]] ps"
-    report_check_types -max_slew -max_capacitance -max_fanout -violators
-}
+source $::env(JBD_FLOW)/eco_common.tcl
 
 jbd_extract before
 jbd_report "before repair, extracted"
@@ -130,51 +104,6 @@ puts "ECO: $rerouted nets lose their wires"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 orfs_write_db $::env(RESULTS_DIR)/5_2_eco_unrouted.odb
 
-# The router can stop in its first iteration on a pin without an access
-# point (DRT-1231), on a net beside a changed cell whose wires were kept.
-# Its message names the pin: that net loses its wires too, and the route
-# runs again, at most four times. Any other error, or a repeated pin, stops
-# the ECO.
-proc jbd_pins_without_access {} {
-    set log [open $::env(LOG_DIR)/5_2_eco.log]
-    set text [read $log]
-    close $log
-    set pins {}
-    foreach {all pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-        dict set pins $pin 1
-    }
-    return [dict keys $pins]
-}
-set done_pins {}
-for {set attempt 1} {1} {incr attempt} {
-    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt \
-        -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1} message]
-    if {!$failed} {
-        break
-    }
-    set pins {}
-    foreach pin [jbd_pins_without_access] {
-        if {$pin ni $done_pins} {
-            lappend pins $pin
-        }
-    }
-    if {![llength $pins] || $attempt >= 4} {
-        error "ECO: detailed_route failed on attempt $attempt: $message"
-    }
-    foreach pin $pins {
-        lappend done_pins $pin
-        set iterm [$block findITerm $pin]
-        if {$iterm eq "NULL"} {
-            error "ECO: DRT-1231 names $pin, which is no instance pin"
-        }
-        set net [$iterm getNet]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        puts "ECO: attempt $attempt stopped at $pin; net [$net getName] loses its wires"
-    }
-}
-
-jbd_extract after
-jbd_report "after rerouting, extracted"
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+# The reroute runs in a process of its own (flow/eco_route.tcl): in this one
+# the extraction, timing and global-route data came on top of the router's
+# 38 GB, and the machine stopped the process (r15).

@@ -75,8 +75,10 @@ flow-droute: flow-grt
 # then the fillers.
 JBD_ECO ?= 1
 ifeq ($(JBD_ECO),1)
-ROUTE_STEPS = $(ORFS) NUM_CORES=$(JBD_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
-ROUTE_INPUTS = --input flow/eco.tcl --input flow/clock_leaf.tcl --input flow/port_gates.tcl
+ROUTE_STEPS = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco && \
+  $(ORFS) NUM_CORES=$(JBD_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route
+ROUTE_INPUTS = --input flow/eco.tcl --input flow/eco_common.tcl --input flow/eco_route.tcl \
+  --input flow/clock_leaf.tcl --input flow/port_gates.tcl
 else
 ROUTE_STEPS = cp -p $(FLOW_RESULTS)/5_2_route_drt.odb $(FLOW_RESULTS)/5_2_route.odb
 endif
