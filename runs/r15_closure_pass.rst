@@ -233,7 +233,15 @@ Attempts before the one that ran through:
   added before its reroute rather than after;
 - the third stopped at check_placement: the moved gates and buffers kept
   their old masters, so the legalization had locked them off the site grid.
-  Moved cells are now legalized with the new ones.
+  Moved cells are now legalized with the new ones;
+- the fourth ran through the repair again to the same figures, legalized
+  1,049 new, resized or moved cells, took the wires off 2,301 nets and
+  wrote its database before the reroute (5_2_eco_unrouted.odb). Its router
+  reached 37.8 GB four minutes into the first iteration, on top of the
+  session's timing, extraction and global-route data, and the process was
+  killed (exit 137) with 43 of 47 GB of the machine in use. The reroute now
+  runs in a process of its own from that database (flow/eco_route.tcl), and
+  was started so on r15; it had not finished at this record's commit.
 
 Stage times
 -----------
@@ -283,8 +291,8 @@ capacitance margins made the placement's repair_design take 739 s, and the
 global-route repair's cap saved 35 minutes.
 
 The ECO took 28 minutes from loading the router's database to the end of
-its repairs (peak 6.3 GB resident), then 8
-minutes of pin access before its reroute.
+its repairs (peak 6.3 GB resident), then 8 minutes of pin access before its
+reroute.
 
 Not yet run on r15 at this record's commit: the end of the ECO's reroute and
 its extraction, the fillers, GDS, the own checks and the sign-off.
@@ -292,9 +300,9 @@ its extraction, the fillers, GDS, the own checks and the sign-off.
 Next
 ----
 
-- Finish the ECO's reroute (its database before the reroute is kept as
-  5_2_eco_unrouted.odb), then the fillers, GDS, the own checks, the hand-off
-  views and the whole sign-off, all from the stamped stages.
+- Finish the ECO's reroute from 5_2_eco_unrouted.odb in its own process,
+  then the fillers, GDS, the own checks, the hand-off views and the whole
+  sign-off, all from the stamped stages; record the reroute's peak memory.
 - The page write request's data registers (-11.0 ps after the ECO's
   repair) and the context store's drain path, which the ECO repairs but the
   placement does not avoid.
