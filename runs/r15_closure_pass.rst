@@ -240,8 +240,13 @@ Attempts before the one that ran through:
   reached 37.8 GB four minutes into the first iteration, on top of the
   session's timing, extraction and global-route data, and the process was
   killed (exit 137) with 43 of 47 GB of the machine in use. The reroute now
-  runs in a process of its own from that database (flow/eco_route.tcl), and
-  was started so on r15; it had not finished at this record's commit.
+  runs in a process of its own from that database (flow/eco_route.tcl);
+- the fifth, that reroute alone from 5_2_eco_unrouted.odb on 12 threads:
+  after pin access (8 min) it held 5.7 GB against 10.9 GB in the fourth,
+  and 32.6 GB at 10% of the first iteration against 37.8 GB. It was stopped
+  by hand there, since it could not finish before the end of the working
+  time, to leave the machine's memory to a CI run. Its peak, its time and the
+  slack after it are not measured.
 
 Stage times
 -----------
