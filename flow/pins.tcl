@@ -23,3 +23,14 @@ set_io_pin_constraint -region bottom:0-[expr {int($die_width * 0.45)}] \
 # core clock, core reset and test ports on the east edge
 set_io_pin_constraint -region right:* \
     -pin_names [port_names {clk_core rst_core_n scan_* test_mode}]
+
+# The page write request's pins side by side, its valid and ready in the
+# middle of the data: pm_wr_ready enables all 156 output registers of the
+# write request within the port's 0.36 ns, and the placer had put it and the
+# address pins 40 to 85 um east of those registers (r19: -67.5 ps from
+# pm_wr_ready at placement; r20, with the group: +67.2 ps).
+set write_port [concat \
+    [lrange [lsort -dictionary [port_names pm_wr_data*]] 0 63] \
+    pm_wr_valid pm_wr_ready [lsort -dictionary [port_names pm_wr_addr*]] \
+    [lrange [lsort -dictionary [port_names pm_wr_data*]] 64 end]]
+set_io_pin_constraint -group -order -pin_names $write_port

@@ -74,3 +74,61 @@ foreach inst $stages {
     puts "Fixed [$inst getName] at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
     set x [expr {$x + [[$inst getMaster] getWidth] + $site_width}]
 }
+
+# Each masked output's own gate and the register behind it go beside its
+# pin, one row band above the stages. The placer had put the registers of
+# pm_wr_valid, pm_rreq_valid and pm_rdata_ready 110 to 140 um south of the
+# strip, pulled by their loads inside the block, which have the whole cycle,
+# so that the output path ran down to them and back (r15: -42.3 ps at
+# pm_wr_valid and -22.7 ps at pm_rdata_ready after the route; r19
+# placement). post_resize.tcl releases them with the stages.
+set port_y [expr {[$core yMax] - [ord::microns_to_dbu 6.0]}]
+foreach name $ports {
+    set bterm [$block findBTerm $name]
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set port_row ""
+    foreach candidate [$block getRows] {
+        set rbox [$candidate getBBox]
+        if {[$rbox yMin] <= $port_y && [$rbox yMax] > $port_y && [$rbox xMin] <= $pin_x && [$rbox xMax] > $pin_x} {
+            set port_row $candidate
+            break
+        }
+    }
+    if {$port_row eq ""} {
+        error "no row under $name at x [ord::dbu_to_microns $pin_x]"
+    }
+    set gate ""
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set gate [$iterm getInst]
+        }
+    }
+    if {$gate eq "" || [[$gate getMaster] isSequential]} {
+        error "$name is not driven by a gate"
+    }
+    set register ""
+    foreach iterm [$gate getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach driver [[$iterm getNet] getITerms] {
+            if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] isSequential]} {
+                set register [$driver getInst]
+            }
+        }
+    }
+    if {$register eq ""} {
+        error "the gate of $name has no register at its inputs"
+    }
+    set rbox [$port_row getBBox]
+    set site_width [[$port_row getSite] getWidth]
+    set gate_x [expr {[$rbox xMin] + (($pin_x - [$rbox xMin]) / $site_width) * $site_width}]
+    set register_x [expr {$gate_x - (([[$register getMaster] getWidth] / $site_width) + 1) * $site_width}]
+    foreach {inst x} [list $gate $gate_x $register $register_x] {
+        $inst setOrient [$port_row getOrient]
+        $inst setLocation $x [$rbox yMin]
+        $inst setPlacementStatus FIRM
+        puts "Fixed [$inst getName] at [ord::dbu_to_microns $x] [ord::dbu_to_microns [$rbox yMin]] for $name"
+    }
+}
