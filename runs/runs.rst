@@ -188,3 +188,26 @@ loaded and propagated clocks.
      - n/a
      - n/a
      - r18_drain_path_study.rst
+   * - r19
+     - r15's flow again from an empty build on a new machine: detailed route
+       converged, ECO repaired; the ECO's reroute stopped at 2.1 million
+       violations at 30% of its first pass
+     - -111.9 routed and extracted; -11.0 after the ECO's repair, before
+       rerouting
+     - -19.40; -0.15 after the ECO's repair
+     - -21.2; +10.0 after the ECO's repair
+     - none
+     - router 0 after 29 passes on 14 threads (109 min, 42.0 GB)
+     - 146,645 cells at global route
+     - r19_clean_repeat.rst
+   * - r20
+     - placement with the page write pins grouped and the masked outputs'
+       registers at their pins
+     - -65.3 after the placement repair (r19 -127.1); -98.8 after detailed
+       placement
+     - -4.99 at the repair's start; -13.91 after detailed placement
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r20_page_port_placement.rst
