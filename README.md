@@ -35,8 +35,17 @@ the router's violations after 35 passes, and the sign-off's rtl check passes
 on its global-route netlist. Extracted after the route, it missed setup by
 111.9 ps at SS with 14 slew misses; the ECO moved the two page-port output
 gates to their pins and repaired setup to -11.0 ps and hold to +10 ps before
-its reroute. The ECO's reroute, the GDS and the sign-off of r15 have not
-finished; its figures are in runs/r15_closure_pass.rst.
+its reroute. Run r19 repeated r15 from an empty build folder on a new
+machine to the same figures (detailed route 109 min on 14 threads, 42.0 GB);
+the ECO's reroute, in a process of its own, showed 2.1 million violations at
+30% of its first pass and was stopped: it does not yet keep the wires of the
+unchanged nets (runs/r19_clean_repeat.rst). No run of the current flow has
+reached the GDS or the sign-off. Run r20 moved the page write pins into one
+group with pm_wr_ready amid its registers and fixed each masked output's
+register and gate at its pin: at placement the page port's paths went from
+-116.9 ps to +67 ps and better, and the placement repair from -127.1 to
+-65.3 ps (runs/r20_page_port_placement.rst); the flow carries that change,
+not yet routed.
 
 ## Targets and results
 
