@@ -16,7 +16,31 @@ set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+# Keep each routed net's pins as well: a net whose pins change without a
+# changed cell on it (a buffer removed between two kept cells, a load moved
+# to another net) must lose its wires too.
+proc jbd_net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+set net_pins {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        dict set net_pins [$net getName] [jbd_net_pins $net]
+    }
+}
 
+# The global router of this process gets the flow's capacity adjustments
+# (flow/pre_route.tcl), which live in the router and not in the database.
+foreach {layer adjustment} $::env(JBD_GRT_ADJUST) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -start_incremental
 
 # Register clock pins far down a leaf net get a clock buffer beside them.
@@ -86,21 +110,31 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: [dict size $changed] new, resized or moved cells"
 
-# Reroute every net on a changed cell.
+# Reroute every net on a changed cell, and every net whose pins changed.
 set rerouted 0
+set repinned 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
         continue
     }
+    set touched 0
     foreach iterm [$net getITerms] {
         if {[dict exists $changed [[$iterm getInst] getName]]} {
-            odb::dbWire_destroy [$net getWire]
-            incr rerouted
+            set touched 1
             break
         }
     }
+    if {!$touched && (![dict exists $net_pins [$net getName]] ||
+                      [dict get $net_pins [$net getName]] ne [jbd_net_pins $net])} {
+        set touched 1
+        incr repinned
+    }
+    if {$touched} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
 }
-puts "ECO: $rerouted nets lose their wires"
+puts "ECO: $rerouted nets lose their wires, $repinned of them for changed pins alone"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 orfs_write_db $::env(RESULTS_DIR)/5_2_eco_unrouted.odb
 

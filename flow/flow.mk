@@ -61,10 +61,12 @@ flow-cts: flow-place
 flow-grt: flow-cts
 	$(call flow_stage,grt,$(ORFS) grt)
 
-# Detailed route on JBD_ROUTE_CORES threads. The router's memory follows the
-# design more than its threads: 42.3 GB on 14 threads in r12, and over 40 GB
-# on 6 threads for the ECO's route of the same design. Its database is kept
-# as 5_2_route_drt.odb.
+# Detailed route on JBD_ROUTE_CORES threads. The router holds about 35 GB
+# between its passes on this design, and its workers add 4 to 6 GB more on
+# 8 to 14 threads (r21). Its stubborn-tiles pass, which runs while a few
+# violations remain after the guide-tiles passes, rose past 49 GB on 14 and
+# on 8 threads alike in r21 and was killed for memory, so fewer threads do
+# not cure that. Its database is kept as 5_2_route_drt.odb.
 JBD_ROUTE_CORES ?= 12
 flow-droute: flow-grt
 	$(call flow_stage,droute,rm -f $(FLOW_RESULTS)/5_2_route.odb && \
