@@ -211,3 +211,16 @@ loaded and propagated clocks.
      - n/a
      - n/a
      - r20_page_port_placement.rst
+   * - r21
+     - r20's placement through the tree and global route from an empty build
+       on a new machine; the detailed route was killed for memory in its
+       stubborn-tiles pass three times (14, 8 and 14 threads), with 19 M3
+       spacing violations at the supply stacks' pads left
+     - -65.3 after the placement repair; -26.2 after the tree's repair (r19
+       -87.3); -19.7 after the global-route repair (r15 -72.6)
+     - -4.99; -0.38; -0.35
+     - +3.9 after the tree; -7.5 after the global-route repair
+     - none (21.19% of M2 to M7)
+     - router 19 after 8 passes, not converged
+     - not read
+     - r21_page_port_route.rst

@@ -44,8 +44,16 @@ reached the GDS or the sign-off. Run r20 moved the page write pins into one
 group with pm_wr_ready amid its registers and fixed each masked output's
 register and gate at its pin: at placement the page port's paths went from
 -116.9 ps to +67 ps and better, and the placement repair from -127.1 to
--65.3 ps (runs/r20_page_port_placement.rst); the flow carries that change,
-not yet routed.
+-65.3 ps (runs/r20_page_port_placement.rst). Run r21 carried that
+placement from an empty build folder through the tree (-26.2 ps after its
+repair, against r19's -87.3 ps) and global route (-19.7 ps, TNS -0.35 ns,
+no overflow, against r15's -72.6 ps), in 85 minutes to the router on this
+machine. Its detailed route reached 19 violations after eight passes (M3
+corner spacing between scan-enable wires and the supply stacks' M3 pads)
+and was then killed for memory in the router's stubborn-tiles pass, past
+49 GB, on 14 and on 8 threads alike (runs/r21_page_port_route.rst); no
+router database of this placement exists yet, and the ECO has not run on
+it.
 
 ## Targets and results
 
@@ -224,7 +232,9 @@ signoff/pending lists each miss with its figure. In short:
   shift and four-state simulations, the Vt share and the outline. They have
   not run on r15.
 - A whole `make signoff` from a clean checkout does not fit in about 6
-  hours: in r15 the flow to the router's database took 5.6 hours on this
-  machine (detailed routing 2 h 49 min of it), before the ECO, the GDS and
-  the sign-off (2.8 h in r12). Stage reuse lets a run go on from its last
+  hours: in r15 the flow to the router's database took 5.6 hours (detailed
+  routing 2 h 49 min of it), before the ECO, the GDS and the sign-off (2.8 h
+  in r12). On the machine of r21 the stages up to the router took 85
+  minutes and the router's first eight passes 50 minutes on 14 threads; the
+  route has not converged there (above). Stage reuse lets a run go on from its last
   stage in a later session.
