@@ -142,14 +142,20 @@ fewer threads do not cure it. r19 (r15's placement) converged to 0 after
 29 passes at a peak of 42.0 GB.
 
 The router's report after pass 5 lists 20 violations, all M3 spacing
-between VSS and a signal net, each marker 18 nm wide and 14 nm tall: the
-corner of a signal wire beside the corner of a supply stack's M3 pad. They
+between VSS and a signal net, each marker 18 nm wide and 14 nm tall,
+between a signal wire's end and a supply stack's M3 pad. They
 lie on 17 signal nets; 16 are nets of the scan-enable tree (SE pins of
 SDFH flops in dense register groups, driven by repair_design's load_slew
-and wire buffers), the last an AO32 output (_074283_). The power grid puts each stack's 0.486 um M3 pad 18 nm from the
-nearest M3 track wires (flow/pdn.tcl), the minimum spacing; the technology
-LEF also asks 20 nm between convex corners (LEF58_CORNERSPACING) and 31 nm
-end to end, which a wire ending beside a pad's corner can miss.
+and wire buffers), the last an AO32 output (_074283_).
+
+Read on the global-route database at four of the markers: each lies
+under or over a supply stack from an M2 rail to M9, whose M3 pad is a
+wrong-way shape 486 nm wide and 34 nm tall across 14 of the vertical M3
+tracks (VIA23 with 1 x 7 cuts, VIA34 with 1 x 6). The marker is the 14 nm
+gap between that pad's long edge and the end of a vertical M3 signal wire
+on one of those tracks (at 80.721 um, say, below the pad at y = 363.943
+um), short of the 18 nm minimum. Wherever a signal needs M3 near a rail
+under a stack, 14 tracks end at the pad.
 
 To get a router database for the ECO's figures in this session, the route
 ran a third time on 14 threads with ``DETAILED_ROUTE_END_ITERATION=8``,
@@ -193,9 +199,9 @@ database with ``-droute_end_iter 1``.
 Next
 ----
 
-- Cure the 19 M3 corner spacings at the supply stacks' pads so that the
-  route converges before its stubborn-tiles pass: give the stacks' M3 pads
-  more than 20 nm to the nearest tracks' wire corners, or keep the
-  scan-enable tree's dense SE pins off the stack columns, judged on this
-  run's global-route database by a route to pass 7.
+- Cure the 19 M3 spacings at the supply stacks' pads so that the route
+  converges before its stubborn-tiles pass: narrower stacks from the rails
+  (fewer cuts in a row on V2 and V3, so that each M3 pad blocks a few
+  tracks rather than 14), with the ir check's drop read again, judged by a
+  route to pass 7 (``-droute_end_iter 7``) from this placement.
 - Then the ECO and its reroute diagnostic on that router database.

@@ -49,7 +49,7 @@ placement from an empty build folder through the tree (-26.2 ps after its
 repair, against r19's -87.3 ps) and global route (-19.7 ps, TNS -0.35 ns,
 no overflow, against r15's -72.6 ps), in 85 minutes to the router on this
 machine. Its detailed route reached 19 violations after eight passes (M3
-corner spacing between scan-enable wires and the supply stacks' M3 pads)
+spacing between scan-enable wire ends and the supply stacks' M3 pads)
 and was then killed for memory in the router's stubborn-tiles pass, past
 49 GB, on 14 and on 8 threads alike (runs/r21_page_port_route.rst); no
 router database of this placement exists yet, and the ECO has not run on
