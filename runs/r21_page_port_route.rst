@@ -196,12 +196,24 @@ million violations at 30% is still open; the first test to make, on a
 router database of this design, is a new-process route of the unchanged
 database with ``-droute_end_iter 1``.
 
+Floorplan trial: narrower stacks
+--------------------------------
+
+A clone with ``-max_columns 2`` on the M2-to-M9 stacks' connection in
+flow/pdn.tcl ran synthesis and the floorplan (``make flow-floorplan``),
+and the same database query read the stacks at three of the markers: VIA23
+1 x 2 cuts (106 nm) and VIA34 1 x 2 (118 nm) in place of 1 x 7 and 1 x 6,
+so each M3 pad covers 4 tracks instead of 14, with 22 nm to the wires of
+the tracks beside it. The stack's V5 and V6 levels already have a single
+cut (via5_6 1 x 1), so two cuts on V2 and V3 do not make those levels the
+narrowest of the stack. Not judged yet: the route, the deck's DRC and the
+ir check's drop. The flow is unchanged.
+
 Next
 ----
 
 - Cure the 19 M3 spacings at the supply stacks' pads so that the route
-  converges before its stubborn-tiles pass: narrower stacks from the rails
-  (fewer cuts in a row on V2 and V3, so that each M3 pad blocks a few
-  tracks rather than 14), with the ir check's drop read again, judged by a
-  route to pass 7 (``-droute_end_iter 7``) from this placement.
+  converges before its stubborn-tiles pass: the narrower stacks above,
+  judged by a route to pass 7 (``-droute_end_iter 7``), with the ir
+  check's drop and the deck's DRC read again.
 - Then the ECO and its reroute diagnostic on that router database.
