@@ -29,7 +29,7 @@ define flow_stage
 	$(STAGE_REUSE) record $(1)
 endef
 
-.PHONY: flow-synth flow-floorplan flow-place-global flow-check flow-gate flow-outline flow-place flow-cts flow-grt flow-droute flow-route flow-finish flow-image flow-adopt flow-clean
+.PHONY: flow-synth flow-floorplan flow-place-global flow-check flow-gate flow-outline flow-place flow-cts flow-grt flow-droute flow-route flow-eco-final flow-finish flow-image flow-adopt flow-clean
 
 flow-synth:
 	$(call flow_stage,synth,$(ORFS) synth)
@@ -91,7 +91,18 @@ ROUTE_STEPS += && $(ORFS) route
 flow-route: flow-droute
 	$(call flow_stage,route,$(ROUTE_STEPS),$(ROUTE_INPUTS))
 
-flow-finish: flow-route
+# The final ECO (flow/eco_final.tcl) reads the route stage's database with
+# its fillers and the reroute's extraction, swaps threshold flavours, adds
+# supply metal at M8 strap ends and applies its listed wire edits, and writes
+# 5_route.odb for the GDS. It needs the timing ECO's extraction (JBD_ECO = 1).
+flow-eco-final: flow-route
+	$(call flow_stage,eco-final,$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_final.tcl RUN_LOG_NAME_STEM=5_4_eco_final)
+
+FINISH_AFTER = flow-route
+ifeq ($(JBD_ECO),1)
+FINISH_AFTER = flow-eco-final
+endif
+flow-finish: $(FINISH_AFTER)
 	$(call flow_stage,finish,$(ORFS) finish)
 
 # layout picture of a stage's database, with and without the supply mesh

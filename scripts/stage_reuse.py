@@ -65,7 +65,15 @@ STAGES = {
     "route": {
         "orfs": "route",
         "previous": ["5_2_route_drt.odb", "5_1_grt.sdc"],
-        "outputs": ["5_2_route.odb", "5_3_fillcell.odb", "5_route.odb", "5_route.sdc"],
+        "outputs": ["?5_2_eco_after.spef", "5_2_route.odb", "5_3_fillcell.odb", "5_route.odb", "5_route.sdc"],
+    },
+    # flow/eco_final.tcl: flavours, supply metal and listed wire edits on the
+    # route stage's database, written over its copy 5_route.odb
+    "eco-final": {
+        "orfs": "route",
+        "previous": ["5_3_fillcell.odb", "5_route.sdc", "5_2_eco_after.spef"],
+        "files": ["flow/eco_final.tcl", "flow/eco_common.tcl", "flow/port_clocks.tcl"],
+        "outputs": ["5_route.odb"],
     },
     "finish": {
         "orfs": "final",
