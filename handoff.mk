@@ -25,7 +25,11 @@ HANDOFF_VIEWS = $(HANDOFF_DIR)/jbd_top.gds $(HANDOFF_DIR)/jbd_top.lef \
 
 .PHONY: handoff handoff-inputs
 
-handoff: handoff-inputs $(HANDOFF_VIEWS)
+# The views come from the final database, so the flow is brought up to date
+# first (stages whose inputs are unchanged are reused); the views' own rules
+# compare dates only, and a kept build folder's database would otherwise be
+# taken as it is.
+handoff: flow-finish handoff-inputs $(HANDOFF_VIEWS)
 	@echo "handoff: PASS: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF_DIR)"
 
 handoff-inputs:

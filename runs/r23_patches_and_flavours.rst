@@ -162,9 +162,30 @@ all shift, SLVT 15.09%, the outline at 53.51%.
 Sign-off
 --------
 
-The whole sign-off (``signoff run signoff/jbd.toml -j 10 --record``) was
-started at 11:50 on commit 52a963d. Its lvs check passes all seven of its
-own items, the GDS has every wire of the database (r22 missed 16 pieces of
-M2), and it fails only on the stale pending row. The checks that had ended
-when this record was written are in runs/runs.rst and in
-signoff/pending; the rest of the run is not read here.
+The whole sign-off (``signoff run signoff/jbd.toml -j 10 --record``) ran
+on commit 52a963d in 116 min (6,954 s) and gave ``SIGNOFF FAIL``: 20
+checks passed; lvs, sdc, exceptions and record failed only on their stale
+pending rows (nothing failed under them); five checks stayed open:
+
+* slack: setup +4.9 ps at SS (worst of every mode and corner); hold
+  -4.8 ps at FF in func, shift and bist, 7 endpoints, -11.4 ps in all,
+  worst u_text_region fifo_count[12] to u_compositor s1_count[5], whose
+  capturing leaf (clkbuf_leaf_106 of the compositor clock) sits at the end
+  of a 100 um level-4 net (179 ps of slew at its input at FF);
+* electrical: 4 pins over the 0.32 ns slew limit at SS, all on one net
+  (_082194_, a NAND2x1 driving four loads up to 55 um away), worst
+  0.3515 ns;
+* clocks: port registers within 55.6 ps of the mean at SS (51.9 ps) and
+  TT (54.4 ps), but 57.0 ps at FF in func and bist, on u_page_engine
+  read_data_valid, under a leaf buffer whose own net gives it 53.7 ps at FF;
+* routing: one M3 corner-to-corner spacing, _001147_ and net4539 at
+  (197.235, 315.690) um, where the router's own final check counted 0;
+* drc (244 of 1,216 windows): that same M3 corner (M3.S.6) and two M8.S.5
+  at (158.71, 319.74) and (158.71, 342.42), where VSS M8 straps end at
+  line5's halo 75 nm from the M8 pad of a VSS rail stack (80 nm wanted
+  from an edge 80 to 120 nm long, here the strap's end).
+
+ir: VDD 9.65 mV (1.38%), VSS 6.78 mV (0.97%), against 2%. power: 134.6 mW
+on the workload at TT (macros 109.4 mW). The record check wrote 17 figures
+to runs/signoff.csv in the run's clone; that run is not the release run,
+and the file in the repository is renewed by the release run instead.
