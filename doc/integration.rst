@@ -10,11 +10,14 @@ its firmware and its floorplan must provide. The ports and registers are
 specified in *logbook-jbd interface*, and scan and memory BIST in
 *logbook-jbd test guide*.
 
-Figures measured on a layout name their run. Run r22 is the latest routed
-database; some figures below are still those of run r12, and say so. It
-is not signed off (see `Known limits`_), and the paths that touch the SRAM
-macros rest on their typical-only timing views, so figures that
-depend on them are estimates.
+Figures measured on a layout name their run. Run r24, the release run of
+release 1.0, is the latest layout; its pins and abstract are those of run
+r22, since the abstract has not changed since (views/jbd_top.lef), and some
+figures below are still those of run r12, and say so. The block is not
+signed off (see `Known limits`_): one page-port register's clock misses
+its limit at FF by 1.5 ps. The paths that touch the SRAM macros rest on
+their typical-only timing views, so figures that depend on them are
+estimates.
 
 Outline and pins
 ================
@@ -129,23 +132,24 @@ what the block does not use:
    :header-rows: 1
 
    * - Rail
-     - Drop inside the block (run r22)
+     - Drop inside the block (run r24)
      - Block's share
      - Left for the SoC's grid
    * - VDD
-     - 6.27 mV (0.90% of 0.7 V)
+     - 9.65 mV (1.38% of 0.7 V)
      - 2% (14.0 mV)
-     - 7.73 mV (1.10%)
+     - 4.35 mV (0.62%)
    * - VSS
-     - 10.9 mV (1.56% of 0.7 V)
+     - 6.78 mV (0.97% of 0.7 V)
      - 2% (14.0 mV)
-     - 3.1 mV (0.44%)
+     - 7.22 mV (1.03%)
 
-The drop was computed for 134.39 mW, the power of the testbench's workload at
-TT with each 2048x39 macro at 3 mW and each other macro at 1.5 mW (run r22,
-the sign-off's ir and power checks). Run r22's supply stacks have at most two
-cuts a level, against seven in run r12, whose drops were 4.94 mV on VDD and
-6.55 mV on VSS. Four instances take 538 mW on that workload.
+The drop was computed for 134.6 mW, the power of the testbench's workload at
+TT with each 2048x39 macro at 3 mW and each other macro at 1.5 mW (run r24,
+the sign-off's ir and power checks; run r22 had 6.27 mV on VDD and 10.9 mV
+on VSS at 134.39 mW). The supply stacks have at most two cuts a level,
+against seven in run r12, whose drops were 4.94 mV on VDD and 6.55 mV on
+VSS. Four instances take 539 mW on that workload.
 
 Clocks
 ======
@@ -181,42 +185,48 @@ clock pins are these:
    * - Clock
      - Corner
      - Run r12: least, mean, most (ps)
-     - Run r22: least, mean, most (ps)
+     - Run r24: least, mean, most (ps)
    * - clk_core
      - SS
      - 399, 449, 558
-     - 372.9, 425.4, 564.5
+     - 372.2, 435.6, 528.7
    * - clk_core
      - TT
      - 309, 348, 443
-     - 285.3, 330.6, 449.9
+     - 285.6, 339.3, 425.2
    * - clk_core
      - FF
      - 259, 292, 379
-     - 238.9, 279.5, 388.3
+     - 239.6, 287.6, 370.7
    * - clk_reg
      - SS
      - 100, 101, 105
-     - 87.8, 88.9, 90.6
+     - 84.0, 88.8, 98.6
    * - clk_reg
      - TT
      - 72, 74, 77
-     - 63.1, 64.2, 65.7
+     - 60.7, 65.4, 74.3
    * - clk_reg
      - FF
      - 58, 59, 61
-     - 50.1, 51.2, 52.6
+     - 48.9, 53.7, 62.1
 
 The run r12 figures come from the sign-off's timing reports on the routed,
-extracted design (15,122 clk_core and 91 clk_reg clock pins). The run r22
-figures come from the clock report (``make clock-report``) on the hand-off's
-extracted SPEF of each corner, one corner a session (15,521 clk_core and 91
-clk_reg register clock pins); the macros' clock pins there average 469.6 ps
-at SS. The port budgets below
-count from the mean arrival at the port registers, which is 449 ps after the
-clk_core pin at SS. The 720 ps are counted from that point, so you must
-balance the clock of the fabric's port registers to it. In run r12 the 395 clk_core port registers lie within
-53 ps of their mean at SS, against an allowance of 56 ps (5% of the period).
+extracted design (15,122 clk_core and 91 clk_reg clock pins). The run r24
+figures come from the clock report (``make clock-report``, part of the
+release run's ``make signoff``) on the hand-off's extracted SPEF of each
+corner, one corner a session (15,521 clk_core and 91 clk_reg register clock
+pins); the macros' clock pins there average 465.6 ps at SS, 368.9 ps at TT
+and 316.6 ps at FF. The port budgets below
+count from the mean clock arrival at the block's clk_core registers, which is
+404.3 ps after the clk_core pin at SS, 315.6 ps at TT and 268.1 ps at FF
+(run r24, the sign-off's clocks check, midway between early and late
+arrival). The 720 ps are counted from that point, so you must balance the
+clock of the fabric's port registers to it. In run r24 the 395 clk_core port
+registers lie within 51.9 ps of that mean at SS and 54.4 ps at TT, against an
+allowance of 55.6 ps (5% of the period), but one, the page engine's
+read_data_valid, is 57.0 ps late at FF: its input budget at FF is 1.5 ps
+shorter than stated.
 
 Register clock crossing
 -----------------------
@@ -348,7 +358,7 @@ Four instances
      - started in each instance by its own register write, and all four can run
        at once
    * - power
-     - 538 mW on the workload at TT (run r22)
+     - 539 mW on the workload at TT (run r24)
 
 Firmware sequence
 =================
@@ -440,21 +450,16 @@ Known limits
        cycle at 2 cycles of latency, 0.58 at 20, 0.115 at 150 to 200
      - unit simulation of the page path, *logbook-jbd specification*,
        Text-region rate
-   * - setup at SS
-     - -49.0 ps in func and bist (12 endpoints inside the block); the page
-       port's outputs meet with 41 ps and more to spare
-     - run r22
-   * - hold
-     - -11.3 ps at SS and TT (5 endpoints) and -11.4 ps at FF (12), all scan
-       inputs, in every mode
-     - run r22
-   * - layout
-     - the router converged to 0 violations; the deck's DRC fails 7 rules,
-       and 16 pieces of M2 of the database are missing from the GDS
-     - run r22
+   * - port register clock at FF
+     - the page engine's read_data_valid register, on the pm_rdata_valid
+       input path, gets its clock 57.0 ps after the registers' mean at FF,
+       1.5 ps past the 55.6 ps allowance; setup and hold inside the block,
+       slew, routing, DRC and LVS pass at SS, TT and FF in every mode (setup
+       +4.9 ps at SS, hold +1.2 ps at FF)
+     - run r24, the release run
 
-The SoC should not rely on the block's timing at SS or on its shift at any
-corner until these misses are repaired.
+Budget 1.5 ps less on pm_rdata_valid's input at FF until the register gets
+a nearer clock leaf.
 
 Hand-off views
 ==============

@@ -257,3 +257,15 @@ loaded and propagated clocks.
        finds every wire of the database in the GDS
      - 151,343 cells, 62,868 um2 (55%)
      - r23_patches_and_flavours.rst
+   * - r24
+     - the final ECO on r23's route database (flavours, two M8 fills, one
+       M3 wire edit), GDS, views; the release run of release 1.0
+       (commit 2def2c0)
+     - +4.9 (the sign-off: +4.9 ps at SS in func and bist)
+     - 0
+     - +4.3 at SS, +1.2 at FF after the final ECO (the sign-off: +1.2 ps at FF in func and shift, +4.3 ps at SS, +6.3 ps at TT)
+     - none (r23's route)
+     - router 0 (r23's route); the sign-off's routing, drc (244 of 1,216
+       windows) and lvs pass
+     - 151,343 cells, 62,868 um2 (55%)
+     - r24_final_eco_release.rst

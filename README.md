@@ -10,39 +10,29 @@ colorant plane.
 
 ![Routed layout](runs/images/jbd_routed.png)
 
-The picture is the routed layout of the frozen RTL (run r23, after the ECO's reroute): context banks
+The picture is the routed layout of the frozen RTL (run r23, after the ECO's reroute; run r24 changes no cell position and no wire in it but one 18 nm M3 extension and two M8 fills): context banks
 in the south band with their drain and port registers in the channels between
 them, auxiliary banks in the centre, line buffers and symbol store in the
 north under the page port; M2 to M7 signal wires over the standard-cell area.
 
-**The block is not signed off.** The frozen RTL has been carried through the
-whole flow to a GDS three times (r12, r22, r23). Run r23 is the latest
-(runs/r23_patches_and_flavours.rst), and its whole sign-off was still
-running when this was written; the checks that had ended are below and in
-signoff/pending.
+**The block is not signed off, by one item.** Release 1.0 is commit 2def2c0.
+Its release run r24 (runs/r24_final_eco_release.rst), `make signoff
+SIGNOFF_ARGS=--record` in a clean clone with an empty HOME over a build
+folder whose stages were all reused by digest, gave `SIGNOFF FAIL`
+(`SIGNOFF OPEN`: 27 checks pass, clocks is open, and lock, frozen, antenna, levels, faults and record do not apply). Every check passes but the clocks check: at FF one page-port
+register, u_page_engine read_data_valid, receives its clock 57.0 ps after
+the registers' mean, where the specification's limits allow 55.6 ps (5% of
+the period); it is 51.9 ps at SS and 54.4 ps at TT. Setup, hold, slew,
+routing, the deck's DRC, LVS, IR drop and power pass at SS, TT and FF in
+func, shift and bist.
 
-Run r23 fixed causes read on r22. The ECO's reroute had written its
-database after extracting it, and the extraction drops the router's
-minimum-area patches (271,461 in r22), which left the sign-off's Min Area
-markers and the deck's V1.M2.EN.2 at stacked vias; the database is now
-written first. The ECO now keeps the flow's unusable cells out of its
-repairs, pads scan inputs with under 15 ps of hold slack, and is followed
-by a flavour-only ECO (flow/eco_vt.tcl) that swaps threshold flavours on
-the rerouted database, whose cells have the same layout, so no wire moves.
-After the tree, flow/port_clocks.tcl brings the late page-port registers'
-clocks forward. The supply stacks have a 114 nm cut pitch.
-
-In the flow's own extracted timing of r23, the full reroute left setup at
--44.0 ps and hold at -9.6 ps at SS; the flavour ECO brought them to
-+4.9 ps and +4.3 ps, and FF hold to -4.8 ps (scan inputs whose launching
-flop and pad are already RVT). Both detailed routes converged to 0
-violations in eight passes. Of the sign-off run, the checks that had ended
-at the time of writing: rebuilt, size, structure, bench, placement, design,
-coverage, equiv, crossings, gatesim, mutants, grid and rtl pass; lvs passes
-all its own items (the GDS now holds every wire of the database) and fails
-only on its stale pending row, since removed; the deck's DRC is down to one
-M3.S.6 and two M8.S.5 markers on its 244 windows, against over 91,000 in
-r22. The flow took 3 h 38 min from floorplan to GDS.
+Run r24 added the final ECO (flow/eco_final.tcl) after the route stage of
+r23, whose sign-off had left FF hold at -4.8 ps, four pins over the slew
+limit, one M3 corner spacing and two M8.S.5 markers. On the routed
+database it changes threshold flavours only (11 cells), joins two M8 strap
+ends to the stack pads beside them and lengthens one M3 wire by 18 nm,
+so no wire needs the router again. The late port register needs a nearer
+clock leaf, which only the clock tree stage can give it.
 
 ## Targets and results
 
@@ -55,23 +45,23 @@ r22. The flow took 3 h 38 min from floorplan to GDS.
 | Mutants | 85% of 30, 70% of 20 in control | 93.3% and 90%; 4 survivors that change no output | `make mutants`, r08 |
 | Cells | planned size 133,072 (first estimate about 50,000) | 133,072 with the synthesis that keeps register names (r13, CI of commit f44506a); 128,679 at synthesis of the frozen RTL before it (r08) | r13, `scripts/count_units.py` |
 | Placed timing | func WNS no worse than -56 ps at SS with OCV, 33 ps uncertainty, ideal clocks | func -39.2 ps (TNS -1.38 ns), bist -22.0 ps, shift met | r08 |
-| Core clock | 900 MHz at SS and FF with OCV in func, bist and shift | r23, the flow's extraction after the flavour ECO: setup +4.9 ps and hold +4.3 ps at SS, setup +175.9 ps and hold -4.8 ps at FF (the sign-off's timing of r23 not read yet). Sign-off of r22: setup -49.0 ps at SS in func and bist (12 of 33,261 endpoints, TNS -0.20 ns, 8 of them from one MQ decoder register), hold -11.3 ps at SS and TT (5 endpoints) and -11.4 ps at FF (12) on scan inputs in every mode; setup met at TT and FF and in shift. r12: setup -95.5 ps, hold -7.9 ps | `signoff`, r22 |
+| Core clock | 900 MHz at SS and FF with OCV in func, bist and shift | met, sign-off of r24: setup +4.9 ps at SS in func and bist and hold +1.2 ps at FF in func and shift, +4.3 ps at SS, +6.3 ps at TT (worst of every mode and corner); the flow's own extraction agrees: setup +4.9 ps at SS, hold +4.3 ps at SS and +1.2 ps at FF. r23 before the final ECO: hold -4.8 ps at FF (7 endpoints); r22: setup -49.0 ps; r12: setup -95.5 ps | `signoff`, r24 |
 | Register clock and crossings | 250 MHz; crossings bounded at 1.111 ns, each with a listed scheme | met at placement (r05); the crossings and structure checks pass on the placed frozen RTL | `signoff run --only crossings,structure`, r08 database |
-| Clock tree | macros joined to the register tree, trunk designed for the die | BUFx12f with clock wires on M5, a buffer chain for each macro and the page-port registers' clocks brought forward; r23 routed and extracted at SS: registers 372.2 to 528.7 ps (mean 435.7, skew 156.5 ps), macros mean 465.6 ps, clk_reg 84.0 to 98.6 ps (r22: registers 372.9 to 564.5 ps, skew 191.6 ps) | `make clock-report`, r23 |
+| Clock tree | macros joined to the register tree, trunk designed for the die; port registers within 5% of the period of the mean | BUFx12f with clock wires on M5, a buffer chain for each macro and the page-port registers' clocks brought forward; r24 routed and extracted: clk_core registers 372.2 to 528.7 ps at SS (mean 435.6, skew 156.5 ps), 239.6 to 370.7 ps at FF, macros mean 465.6 ps at SS, clk_reg 84.0 to 98.6 ps. Port registers: within 55.6 ps of the mean at SS (51.9 ps) and TT (54.4 ps), 57.0 ps at FF on u_page_engine read_data_valid, the one open check (r22: 118.7 ps at SS) | `make clock-report` and `signoff`, r24 |
 | Outline | die fixed at RTL freeze, 116,100 to 116,250 um2, 53% starting utilization | die 311.478 x 372.974 um (116,172 um2), aspect 1.197, 53.51% at global placement (CI of commit 1f54d0a, r15); r08 to r12 have 310.265 x 371.518 um | `scripts/check_floorplan.tcl`, CI |
 | Pin sides | page port north, code stream west, register port and interrupts south | as planned | `scripts/check_floorplan.tcl`, CI |
-| Scan | 12 chains within 2% of their mean | 12 chains of 1,300 and 1,301 flops, 0.08% off the mean, in the final database; every chain shifts in the final netlist (r23) | `make own-checks`, r23 |
-| Vt mix | SLVT at most 32% of cells | 15.09% in the final database | `scripts/check_vt_mix.tcl`, r23 |
-| Routing | no overflow, signals on M2 to M7 | r23: global route without overflow (19.81% used), detailed route and the ECO's reroute converged to 0 violations after 8 passes each; the deck's DRC has one M3.S.6 and two M8.S.5 markers on 244 of 1,216 windows, and lvs passes its own items. r22: DRC over 91,000 markers in 7 rules, 16 pieces of M2 missing from the GDS | `signoff`, r23 (routing check not read yet) |
-| Power | mesh on M8 and M9, IR drop within 2% | mesh on M8 and M9 with two-cut via stacks; the sign-off's power check passes, 134.39 mW at TT on the workload with the macros at the specification's estimates; its ir check passes at 1.56% (VSS 10.9 mV; VDD 6.27 mV) | `signoff`, r22 |
-| Sign-off | SIGNOFF PASS in func, shift and bist at SS, TT and FF | not signed off: `SIGNOFF FAIL` on r22, 19 checks pass; clocks (port skew), sdc and exceptions (a removed buffer's pin) and record fail; routing, drc, lvs, slack, electrical and rebuilt are open | r22 |
+| Scan | 12 chains within 2% of their mean | 12 chains of 1,300 and 1,301 flops, 0.06% off the mean, in the final database; every chain shifts in the final netlist (r24) | `make own-checks`, r24 |
+| Vt mix | SLVT at most 32% of cells | 15.09% in the final database | `scripts/check_vt_mix.tcl`, r24 |
+| Routing | no overflow, signals on M2 to M7 | global route without overflow (19.81% used), detailed route and the ECO's reroute converged to 0 violations after 8 passes each (r23); r24: the sign-off's routing check, the deck's DRC (244 of 1,216 windows) and lvs pass | `signoff`, r24 |
+| Power | mesh on M8 and M9, IR drop within 2% | mesh on M8 and M9 with two-cut via stacks; the sign-off's power check passes, 134.6 mW at TT on the workload with the macros at the specification's estimates; its ir check passes, VDD 9.65 mV (1.38%), VSS 6.78 mV (0.97%) | `signoff`, r24 |
+| Sign-off | SIGNOFF PASS in func, shift and bist at SS, TT and FF | not signed off: `SIGNOFF OPEN`, 27 checks pass, clocks open (one port register 1.5 ps over at FF) | release run r24, commit 2def2c0 |
 
-The figures come from the frozen RTL, commit 62f0de7, with the flow of commit
-85b0a43 through placement (r08), of commit 8ab7b31 for the tree (r09) and of
-commit 3287ff7 for routing, GDS, the own checks and the sign-off (r11, r12),
-unless the row names r05 or r07, which are the trial netlist of commit
-059de2d. Later commits change synthesis and the supply grid (r12, r13). runs/runs.rst lists
-every run and its record.
+The figures come from the frozen RTL, commit 62f0de7. Rows that name r24
+come from the release run of commit 2def2c0 (runs/r24_final_eco_release.rst),
+whose layout is r23's flow (runs/r23_patches_and_flavours.rst) with the
+final ECO after it; rows that name r08 or r13 come from the flow of their
+time through placement or synthesis, and r05 or r07 from the trial netlist
+of commit 059de2d. runs/runs.rst lists every run and its record.
 
 ## Using the repository
 
@@ -85,9 +75,9 @@ with OpenROAD and Yosys, Verilator, Icarus Verilog and Python 3. Only a
 | `make -j 2 ci` | the test command: lint, model self-test, script self-test, bench, mutants, coverage, the flow through global placement with its gates, early sign-off and the Vt check |
 | `make bench`, `make coverage`, `make mutants` | the function checks through `signoff run --only` |
 | `make cases` | regenerates tests/cases from the reference model |
-| `make flow-place`, `make flow-cts`, `make flow-grt`, `make flow-droute`, `make flow-route`, `make flow-finish` | the implementation flow into build/flow, stage by stage; `flow-droute` is the detailed route, `flow-route` the timing ECO on its database (flow/eco.tcl repairs, flow/eco_route.tcl reroutes in a process of its own, flow/eco_vt.tcl then swaps threshold flavours only; off with `JBD_ECO=0`) and the fillers |
+| `make flow-place`, `make flow-cts`, `make flow-grt`, `make flow-droute`, `make flow-route`, `make flow-eco-final`, `make flow-finish` | the implementation flow into build/flow, stage by stage; `flow-droute` is the detailed route, `flow-route` the timing ECO on its database (flow/eco.tcl repairs, flow/eco_route.tcl reroutes in a process of its own, flow/eco_vt.tcl then swaps threshold flavours only; off with `JBD_ECO=0`) and the fillers, `flow-eco-final` the final ECO on that database (flow/eco_final.tcl: threshold flavours for slew, hold and port-register clocks, M8 fill at supply strap ends, listed wire edits checked by the router's rule checker), `flow-finish` the GDS |
 | `make flow-adopt ADOPT_STAGES=...` | stamps the results of stages that a run of the same inputs made before the stamps existed, so that later runs reuse them |
-| `make handoff` | the hand-off views of the final database into build/handoff: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlists, mode SDCs |
+| `make handoff` | the flow up to date (`make flow-finish`, stages reused by digest), then the hand-off views of the final database into build/handoff: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlists, mode SDCs |
 | `make own-checks` | the project's own checks on the final database and netlist |
 | `make describe` | the scan and memory BIST descriptions of the final database, into build/handoff |
 | `make signoff` | the whole flow to GDS with the ECO, the own checks, the hand-off views, `signoff run signoff/jbd.toml` and the run figures; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
@@ -118,7 +108,7 @@ counts as a mismatch.
 | signoff/ | the sign-off configuration, the specification's limits and the pending list |
 | doc/ | specification, interface, integration notes, test guide, design review |
 | runs/ | the runs table, run records and the layout picture |
-| views/ | the LEF abstract and the Liberty timing models at SS, TT and FF, copied from `make handoff` of run r23's final database (generated; the timing is not signed off) |
+| views/ | the LEF abstract and the Liberty timing models at SS, TT and FF, generated by `make handoff` (commit 52a963d, run r23's final database); `make handoff` on the release run r24's final database built them byte for byte the same, and the sign-off's rebuilt check compares them in every `make signoff` |
 
 ## Own checks
 
@@ -137,6 +127,7 @@ fail once on a bad input.
 | `describe_scan.tcl` | writes the chain description; the chain order against the database link by link, clock of every element, flops outside the chains | tests/cases/chains_bad, in CI (`make script-tests`) |
 | `describe_bist.tcl` | writes the BIST description; the March C- run length from the RTL against the bench's BIST_CYCLES and cycle count, each collar against its macro | tests/cases/bist_bad, in CI (`make script-tests`) |
 | `check_vt_mix.tcl` | SLVT share of cells at most 32% | a bad input when written (commit c996f5b) |
+| `flow/eco_final.tcl` (its own checks) | every changed cell keeps its function, pins and size; no cell added or removed; no wire changed but the listed edits; the router's rule checker (`drt::check_drc`) finds nothing around each edit | the router's rule checker reports the M3 corner spacing of net4539 and _001147_ on r23's unedited final database (runs/r24_final_eco_release.rst) |
 | `xprop_sim.sh` | four-state simulation in Icarus of the final netlist, no control output unknown after reset | a bad input when written (commit c996f5b) |
 | `scan_shift_sim.sh` | shifts a pattern through every chain of the final netlist | a bad input when written (commit c996f5b) |
 
@@ -159,40 +150,29 @@ placement in CI). Runs r08 to r12 have the smaller outline of 310.265 x
 
 signoff/pending lists each miss with its figure. In short:
 
-- Timing of r23 in the flow's own extraction: setup +4.9 ps and hold
-  +4.3 ps at SS after the flavour ECO, but hold -4.8 ps at FF on scan
-  inputs whose launching flop and pad are already RVT, which only a
-  routed ECO can pad. The full reroute still moves setup by tens of
-  picoseconds (r23: +8.9 ps after the ECO's setup repair, -44.0 ps after
-  the reroute); the flavour ECO repairs that without touching a wire.
-  The sign-off's own timing of r23 was not read when this was written.
-- The clk_core port registers spread 118.7 ps at SS in r22 (allowed 55.6
-  ps); r23 brings the late page-port registers' clocks forward after the
-  tree (worst +38.9 ps over the registers' mean at placement estimate,
-  from +77.4 ps). The sign-off's clocks check of r23 was not read yet.
+- Port-register clock at FF (the one failing check of release 1.0):
+  u_page_engine read_data_valid is 57.0 ps after the clk_core registers'
+  mean at FF, against 55.6 ps. Its leaf buffer is already SLVT under an
+  SLVT BUFx24 and adds 53.7 ps over its own net at FF; faster flavours on
+  the shared buffers above reach 55.8 ps at best and cost 3.8 ps of setup
+  at SS. The cure is at the tree: flow/port_clocks.tcl judges the port
+  registers at SS on the placement estimate only, and should also move a
+  register whose leaf net is long to a nearer leaf, judged at FF.
+- The final ECO's wire edit (flow/eco_final.tcl) is written for r23's
+  route database: a fresh route gives other wires, the edit is then
+  reported as not applied, and the sign-off's routing and drc checks show
+  what is left. The flow has no incremental reroute of a few nets: the
+  router in a new process reroutes the whole die (r23: 46.5 min, 40.4 GB),
+  which is why the final fixes are flavours and metal only.
+- The M8 strap ends at macro halos sit 75 nm from same-net stack pads
+  (M8.S.5 wants 80 nm from the strap's 80 nm end edge); the final ECO joins
+  them, but flow/pdn.tcl still makes them.
 - The clock gates' enable paths start the tree's repair at -232 ps (r23),
   since the gates' clock pins arrive about 200 ps before their registers.
-- The deck's DRC on r23's GDS: one M3.S.6 corner-to-corner marker and two
-  M8.S.5 markers on 244 of 1,216 windows, causes not read yet. r22's
-  V1.M2.EN.2 (70,916) came from the router patches that the ECO's
-  extraction dropped, and its V8.S.1-2 (14,371) from the stacks' 78 nm cut
-  pitch; both are gone. LVS passes its own items on r23.
-- The sign-off's routing check counted Min Area and corner spacings on r22
-  that the router did not; the Min Area markers were the dropped patches.
-  Whether r23's corner spacings are gone with them is not read yet.
-- The reroute that keeps the unchanged wires (`JBD_ECO_REROUTE=keep`)
-  exploded on this design in r19 and r22, with the patches already dropped
-  from its kept wires; whether the kept patches cure it is not tried.
-- The rtl check passes on the final netlist (r22, r23).
 - The gated registers' clock slew of 108 ps in r15's tree estimate is one
   flop 117 um from its leaf buffer (57.9 ps at SS once routed and
   extracted). The ECO gives such a clock pin a buffer of its own; the tree
   itself still leaves it there.
-- The hand-off views in views/ are r22's: the sign-off's rebuilt check,
-  run alone, found them equal to those that `make handoff` built. They were
-  written with the mode constraints' case analysis on u_bist/u_select_buffer
-  matching no pin (the placement repair had removed the buffer; the flow now
-  keeps it), and the block's timing is not signed off.
 - The planned size in the specification (logbook-jbd specification, Cells)
   is the measured 133,072 cells, 2.7 times the first estimate of 50,000. It
   is within the size check's 1.5 times the ceiling of 100,000.
@@ -201,8 +181,9 @@ signoff/pending lists each miss with its figure. In short:
   specification, Stall bound).
 - Text-region speed falls with page-memory latency, to 0.58 segments a cycle
   at 20 cycles of read latency (logbook-jbd specification, Text-region rate).
-- CI takes 17 to 19 minutes on this machine (commit e85df9c: 1,128 s),
-  within the aim of 20; it took 38 minutes on earlier machines.
+- CI takes 17 to 22 minutes on this machine (commit e85df9c: 1,128 s;
+  commit 2def2c0: 1,330 s while the release run's sign-off ran beside it),
+  about the aim of 20; it took 38 minutes on earlier machines.
 - Four mutants survive, and none can change an output: a stuck write enable on
   line buffer 2 (the strip cache's tag lookups read the old word, and the
   entry is rewritten in the next cycle); an inverted address bit of line
@@ -211,13 +192,10 @@ signoff/pending lists each miss with its figure. In short:
   (loaded before every use); and the abort term of the write-back entries'
   bank field (an entry's bank is read only while the entry is valid, and abort
   clears the valid bits).
-- The own checks pass on r22's final database: the chain trace, the scan
-  shift and four-state simulations, the Vt share and the outline.
 - A whole `make signoff` from a clean checkout takes about 6 hours on this
-  machine, at the limit of the aim: in r22 the stages from the RTL to the
-  GDS took 3 h 31 min (detailed route 48 min, the ECO with its full
-  reroute 55 min), the hand-off views, own checks and clock report 29 min,
-  and the sign-off's run 2 h 04 min (its routing check the longest part),
-  about 6 h 04 min in series. r22 ran the views and own checks beside the
-  sign-off (5 h 35 min). Stage reuse lets a run go on from its last stage
-  in a later session.
+  machine, at the limit of the aim: the stages from the RTL to the GDS took
+  3 h 38 min in r23 (detailed route 51 min, the ECO with its full reroute
+  and the flavour ECO 68 min), the final ECO 9 min and its GDS 11 min in
+  r24; the release run, with every flow stage reused, took 2 h 37 min (the sign-off itself 126 min) for
+  the own checks, clock report, views and sign-off. Stage reuse lets a run
+  go on from its last stage in a later session.
