@@ -92,6 +92,15 @@ export JBD_ECO_REROUTE ?= full
 export JBD_ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
 # clock pins with more slew than this at SS get a clock buffer beside them (ps)
 export JBD_ECO_CLOCK_SLEW = 55
+# Port registers whose extracted clock lies further than the limit (ps) from
+# the registers' mean at either corner move to a leaf net within 30 um whose
+# registers all lie within the goal at both corners and that has fewer clock
+# pins than the sink count, or else get a chain of two clock buffers of their
+# own (flow/port_leaf.tcl). The specification's limits allow 55.6 ps; r24's
+# reroute and final ECO moved the worst port register by up to 5 ps.
+export JBD_ECO_PORT_CLOCK_LIMIT = 42
+export JBD_ECO_PORT_CLOCK_GOAL = 30
+export JBD_ECO_PORT_CLOCK_SINKS = 30
 # buffer for the far drivers and loads of output gates moved to their ports
 export JBD_ECO_PORT_BUFFER = BUFx12f_ASAP7_75t_SL
 

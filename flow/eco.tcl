@@ -49,6 +49,14 @@ foreach {layer adjustment} $::env(JBD_GRT_ADJUST) {
 }
 global_route -start_incremental
 
+# Port registers whose clock lies far from the registers' mean at either
+# corner go to a leaf net within 30 um whose registers lie near the mean, or
+# else get a clock buffer of their own (flow/port_leaf.tcl).
+source $::env(JBD_FLOW)/port_clocks.tcl
+source $::env(JBD_FLOW)/port_leaf.tcl
+jbd_move_port_registers_to_near_leaves $::env(JBD_ECO_PORT_CLOCK_LIMIT) \
+    $::env(JBD_ECO_PORT_CLOCK_GOAL) 30 $::env(JBD_ECO_PORT_CLOCK_SINKS) 1 ECO
+
 # Register clock pins far down a leaf net get a clock buffer beside them.
 source $::env(JBD_FLOW)/clock_leaf.tcl
 jbd_pad_far_clock_sinks $::env(JBD_ECO_CLOCK_SLEW) ECO

@@ -82,7 +82,8 @@ ROUTE_STEPS = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_
   $(ORFS) NUM_CORES=$(JBD_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route && \
   JBD_ECO_VT_WRITE=1 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_2_eco_vt
 ROUTE_INPUTS = --input flow/eco.tcl --input flow/eco_common.tcl --input flow/eco_route.tcl \
-  --input flow/eco_vt.tcl --input flow/clock_leaf.tcl --input flow/port_gates.tcl
+  --input flow/eco_vt.tcl --input flow/clock_leaf.tcl --input flow/port_gates.tcl \
+  --input flow/port_clocks.tcl --input flow/port_leaf.tcl
 else
 ROUTE_STEPS = cp -p $(FLOW_RESULTS)/5_2_route_drt.odb $(FLOW_RESULTS)/5_2_route.odb
 endif
