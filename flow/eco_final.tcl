@@ -532,6 +532,15 @@ foreach scene {fast slow} {
                           $scene [$dbinst getName] $slack $slack_after [expr {$fault eq "" ? "" : ", undone: $fault"}]]
                 if {$fault ne ""} {
                     jbd_fx_swap $inst $old
+                    # A swap that gained but cost another endpoint is tried
+                    # again in the next round, once that endpoint may have
+                    # been mended: on run r25's database the capturing leaf
+                    # of the worst FF hold path (-1.5 to +2.4 ps) was undone
+                    # in the first round for another endpoint at -4.7 ps and
+                    # never tried again.
+                    if {$fault ne "no gain"} {
+                        dict unset tried $key
+                    }
                     continue
                 }
                 jbd_fx_note [$dbinst getName] $old $twin [expr {$clock ? "hold, clock" : "hold"}]
