@@ -32,6 +32,11 @@ HANDOFF_VIEWS = $(HANDOFF_DIR)/jbd_top.gds $(HANDOFF_DIR)/jbd_top.lef \
 handoff: flow-finish handoff-inputs $(HANDOFF_VIEWS)
 	@echo "handoff: PASS: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF_DIR)"
 
+# Under make -j the prerequisites of one target run side by side, so the
+# views wait for the flow (order only: a stage that was reused leaves their
+# dates as the views' own rules compare them).
+$(HANDOFF_VIEWS): | flow-finish
+
 handoff-inputs:
 	@for file in $(HANDOFF_ODB) $(HANDOFF_GDS); do \
 	  if [ ! -s $$file ]; then \

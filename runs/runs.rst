@@ -269,3 +269,16 @@ loaded and propagated clocks.
        windows) and lvs pass
      - 151,343 cells, 62,868 um2 (55%)
      - r24_final_eco_release.rst
+   * - r25
+     - the whole flow from synthesis on a new machine (repeats r23 to the
+       detailed route); the timing ECO gives late page-port registers a
+       nearer clock (6 moved, 3 chains); final ECO with hold retry; GDS,
+       views (commit 75f5456)
+     - +5.1 (the flow's extraction after the final ECO)
+     - 0
+     - +4.1 at SS, +1.0 at FF after the final ECO
+     - none (19.81% as r23)
+     - router 0 after 8 passes in the detailed route and 8 in the ECO's
+       reroute; worst port register 44.8 ps from the mean at FF (r24: 57.0)
+     - 151,362 cells, 62,870 um2 (55%)
+     - r25_port_register_chains.rst
