@@ -180,3 +180,30 @@ fill cells; 62,870 um2 without fill (55% of the core).
 
 Layout picture: runs/images/jbd_routed.png (``make flow-image
 FLOW_IMAGE_STAGE=6_final``, scaled to 360 x 431 pixels).
+
+Sign-off (not finished at this record)
+--------------------------------------
+
+``make -j4 signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=12`` in a clean
+clone of commit 75f5456 with an empty HOME, over this run's build folder:
+all ten flow stages reused by digest, then the own checks, the clock
+report, the views and the sign-off. Read from its log 2 h 12 min after the
+sign-off started:
+
+* pass: size, structure, bench, design, coverage, equiv, gatesim (20 of
+  20), mutants, power, drc (3 of 3), rtl, crossings, placement, lvs (7 of
+  7), parasitics, electrical (19 of 19), slack (54 of 54; hold +4.1 ps at
+  SS, +1.0 ps at FF in the timing reports), corners, grid, ir (VDD 11.0 mV,
+  1.57%; VSS 6.90 mV, 0.99%), exceptions, constrained, sdc, rebuilt (4 of
+  4, the views of commit 75f5456);
+* clocks: 24 of 25 items pass, every port-register item among them; the
+  25th is the pending row jbd:clocks, under which nothing fails any more,
+  so the row is removed from signoff/pending;
+* not applicable: lock (no lock folder beside the clone), frozen, antenna;
+* not yet reported: routing, goals, levels, faults, record. The verdict
+  and runs/signoff.csv of this run are therefore not recorded here.
+
+Clock report on the hand-off SPEF: clk_core registers 372.4 to 535.1 ps at
+SS (mean 436.0, skew 162.7 ps), 285.7 to 430.1 ps at TT, 239.7 to 374.8 ps
+at FF; macros mean 468.6 ps at SS; clk_reg 84.1 to 98.2 ps. r24: 372.2 to
+528.7 ps at SS.

@@ -47,8 +47,13 @@ mean at FF, setup +5.1 ps at SS, hold +4.1 ps at SS and +1.0 ps at FF, no
 pin over the slew limit. The views in views/ are rebuilt from r25's final
 database (commit 75f5456). The whole sign-off of r25, `make signoff
 SIGNOFF_ARGS=--record` in a clean clone of 75f5456, was started beside
-this commit; its verdict is not part of this commit, and until it is
-recorded the sign-off figures below are r24's.
+this commit. By the time of this commit 24 checks had passed, and every
+item of the clocks check (the port registers within the limit at SS, TT
+and FF); the clocks check failed only on its stale pending row jbd:clocks,
+which is now removed, and routing, goals, levels, faults and record had not
+yet reported. Its verdict is therefore not in this commit, nor its
+runs/signoff.csv, and until they are recorded the sign-off figures below
+are r24's.
 
 ## Targets and results
 
@@ -170,8 +175,9 @@ signoff/pending lists each miss with its figure. In short:
   u_page_engine read_data_valid is 57.0 ps after the clk_core registers'
   mean at FF in r24, against 55.6 ps. Run r25's timing ECO gives such
   registers a nearer clock on the extracted wires (flow/port_leaf.tcl), and
-  the flow's own figure for r25 is 44.8 ps at FF; the sign-off has not yet
-  judged r25. The tree stage itself (flow/port_clocks.tcl) still judges
+  the flow's own figure for r25 is 44.8 ps at FF, and r25's sign-off
+  passes every item of its clocks check (its pending row is removed). The
+  whole verdict of r25 is not yet recorded. The tree stage itself (flow/port_clocks.tcl) still judges
   the port registers at SS on the placement estimate only, and 22 port
   registers between 42 and 46 ps at FF were left where they were in r25,
   since the chains on their tap net were capped at three.
