@@ -13,7 +13,7 @@ include flow/flow.mk
 include handoff.mk
 include clocks.mk
 
-.PHONY: ci function layout lint model-test script-tests cases bench mutants coverage early vt-mix-placed \
+.PHONY: ci function layout lint model-test script-tests cases bench text-rate mutants coverage early vt-mix-placed \
   xprop chains scan-shift vt-mix outline own-checks signoff clean
 
 # CI: the function checks beside the flow through global placement
@@ -21,6 +21,7 @@ ci: function layout
 
 function: lint model-test script-tests
 	$(MAKE) --no-print-directory bench
+	$(MAKE) --no-print-directory text-rate
 	$(MAKE) --no-print-directory mutants
 	$(MAKE) --no-print-directory coverage
 
@@ -71,6 +72,10 @@ cases:
 
 bench:
 	$(SIGNOFF) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
+
+# the text-region rate at the ports, at three page-read latencies
+text-rate:
+	python3 scripts/text_rate.py --work build/text_rate -j 4
 
 mutants:
 	$(SIGNOFF) --only mutants -j $(SIGNOFF_CORES) --out build/signoff/mutants

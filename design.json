@@ -84,7 +84,9 @@
       "+test=resets",
       "+test=bist",
       "+test=errors",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=refinement_typical",
+      "+test=reset_access"
     ]
   },
   "spec": "doc/plan.rst",

@@ -695,16 +695,9 @@ puts "ECO final M8: $other_net pads of the other net near a strap's end"
 # has a shape of that layer at (x, y1); otherwise it is reported as not
 # applied, and the router check below shows what is left.
 #
-# r23: net4539's VIA23 (M3 pad 197.208 to 197.226, up to 315.689) stood
-# with its corner 18 nm across and 2 nm below the corner of _001147_'s VIA34
-# pad (from 197.244, 315.691), against 20 nm corner to corner (M3
-# CORNERSPACING; the sign-off's M3.S.6 and Corner_Spacing markers). The M2
-# track below is the VDD rail, so the jog cannot move down; the M3 pad is
-# lengthened to 315.707 instead, so that the two pads run side by side at the
-# 18 nm minimum spacing, outside the end-of-line windows (12.5 nm sideways).
-set wire_edits {
-    {net4539 M3 197.217 315.675 315.698}
-}
+# The list is empty for the layout of the current RTL. The edit of the
+# earlier layout is kept in eco/r25/wire_edits.tcl.
+set wire_edits {}
 set edited {}
 foreach edit $wire_edits {
     lassign $edit net_name layer_name x y1 y2

@@ -18,6 +18,7 @@ from generic import AT_COUNT, NOMINAL_AT, decode_generic, encode_generic, generi
 from jbig2_file import Segment
 from mq import Decoder, Encoder
 from program import Program
+from refinement import decode_refinement, refinement_contexts
 from symbols import decode_dictionary
 from text import ArithmeticSource, decode_text
 
@@ -152,7 +153,10 @@ def region_files(program):
                 Segment(2, jbig2_file.REFINEMENT_REGION, jbig2_file.refinement_segment(
                     params.width, params.height, 0, 0, params.page_op, params.template, params.at[:2],
                     params.typical, packet))]
-            after = ("area", region_area(program, after, params))
+            if jbig2dec_differs(params):
+                after = ("jbig2dec", jbig2dec_expected(program, params, packet, before))
+            else:
+                after = ("area", region_area(program, after, params))
         elif params.combine_op > 3:
             reason = "SBCOMBOP REPLACE has no code in the segment's 2-bit field"
         else:
@@ -184,17 +188,38 @@ def region_files(program):
 
 REGION_NAMES = ("generic", "refinement", "dictionary", "text")
 
+# jbig2dec decodes the SLTP bit of GRTEMPLATE 1 in the context of reference
+# (x+1, y), where T.88 (Figure 15) takes (x, y)
+JBIG2DEC_TYPICAL_CONTEXTS = (0x100, 0x040)
+
+
+def jbig2dec_differs(params):
+    return params.region_type == block.REFINEMENT and params.template == 1 and params.typical
+
+
+def jbig2dec_expected(program, params, packet, before):
+    """Refinement area as jbig2dec gives it, from the model with jbig2dec's SLTP context."""
+    reference = region_area(program, before, params)
+    region = decode_refinement(Decoder(packet), refinement_contexts(1), params.width, params.height, 1,
+                               params.at[:2], reference, 0, 0, True, JBIG2DEC_TYPICAL_CONTEXTS)
+    area = Bitmap(params.width, params.height)
+    area.rows = [bytearray(row) for row in reference.rows]
+    compose(area, region, 0, 0, params.page_op)
+    return area
+
 
 def check_cases(names):
     print("case regions decoded by jbig2dec, one file per region", flush=True)
     for name in names:
         program = make_cases.CASES[name]()
-        checked = failed = 0
+        checked = failed = other_context = 0
         skipped = {}
         for index, (params, data, after, reason) in enumerate(region_files(program)):
             if reason:
                 skipped[reason] = skipped.get(reason, 0) + 1
                 continue
+            if isinstance(after, tuple) and after[0] == "jbig2dec":
+                other_context += 1
             decoded = jbig2dec(data, "%s_%d" % (name, index))
             expected = after[1] if isinstance(after, tuple) else page_image(program, after)
             detail = differences(decoded, expected)
@@ -202,7 +227,11 @@ def check_cases(names):
             if detail:
                 failed += 1
                 print("    region %d (%s): %s" % (index, REGION_NAMES[params.region_type], detail))
-        note = "; ".join("%d skipped, %s" % (count, reason) for reason, count in skipped.items())
+        notes = ["%d skipped, %s" % (count, reason) for reason, count in skipped.items()]
+        if other_context:
+            notes.append("%d refinement regions of GRTEMPLATE 1 with TPGRON decoded by the model with "
+                         "jbig2dec's SLTP context (x+1, y)" % other_context)
+        note = "; ".join(notes)
         report("case %s: %d regions agree" % (name, checked - failed), failed == 0 and checked > 0, note)
 
 
@@ -258,6 +287,8 @@ def check_random(count):
         program = random_program(rng)
         for index, (params, data, after, reason) in enumerate(region_files(program)):
             kind = REGION_NAMES[params.region_type]
+            if isinstance(after, tuple) and after[0] == "jbig2dec":
+                kind += " (GRTEMPLATE 1 with TPGRON, against jbig2dec's SLTP context (x+1, y))"
             totals[kind] = totals.get(kind, 0) + 1
             decoded = jbig2dec(data, "random_%d_%d" % (trial, index))
             expected = after[1] if isinstance(after, tuple) else page_image(program, after)

@@ -14,7 +14,7 @@ from block import pack_at, region_control
 from generic import NOMINAL_AT, encode_generic, generic_contexts
 from mq import Encoder
 from program import Program
-from refinement import encode_refinement, refinement_contexts
+from refinement import encode_refinement, refinement_contexts, typical_value
 from symbols import encode_dictionary
 from text import ArithmeticSink, HuffmanSink, encode_text
 
@@ -422,6 +422,69 @@ def case_refinement():
     return program
 
 
+def typical_target(rng, reference, typical_rows, fraction):
+    """Reference with about fraction of its pixels flipped, typical exactly in typical_rows.
+
+    A row stays typical when every flip lands where the 3x3 reference neighbourhood is
+    mixed. Each other row gets at least one flip where the neighbourhood is uniform.
+    """
+    target = reference.copy()
+    width, height = reference.width, reference.height
+    per_row = max(1, round(fraction * width))
+    for y in range(height):
+        mixed = [x for x in range(width) if typical_value(reference, x, y) is None]
+        uniform = [x for x in range(width) if typical_value(reference, x, y) is not None]
+        if y in typical_rows:
+            chosen = rng.sample(mixed, min(per_row, len(mixed)))
+        else:
+            chosen = [rng.choice(uniform)]
+            chosen += rng.sample(range(width), per_row - 1)
+        for x in set(chosen):
+            target.rows[y][x] ^= 1
+    return target
+
+
+def typical_flags(reference, target):
+    """LTP of each row of target against reference (T.88, 6.3.5.6)."""
+    flags = []
+    for y in range(target.height):
+        flags.append(all(typical_value(reference, x, y) in (None, target.rows[y][x])
+                         for x in range(target.width)))
+    return flags
+
+
+def case_refinement_typical():
+    rng = random.Random(1011)
+    base, stride, rows = 96, 4, 96
+    program = Program(base, stride, rows, shapes.page_words(rng, base, stride, rows, 0.06))
+
+    # reference painted by a generic region, then refined with TPGRON
+    plans = [
+        # template, grat, x, y, width, height, typical rows, reference density, page operator
+        (1, (), 79, 81, 64, 8, (1, 2, 4, 7), 0.04, REPLACE),
+        (1, (), 200, 60, 150, 12, (0, 1, 5, 6, 7, 10), 0.06, REPLACE),
+        (1, (), 3, 40, 129, 9, (2, 3, 4, 8), 0.05, XOR),
+        (1, (), 400, 20, 5, 10, (0, 3, 4, 6), 0.05, REPLACE),
+        (0, ((-1, -1), (-1, -1)), 10, 2, 100, 10, (1, 2, 3, 6, 9), 0.04, REPLACE),
+        (0, ((-2, 0), (1, 1)), 260, 4, 70, 8, (0, 4, 5), 0.08, OR),
+    ]
+    for template, grat, x, y, width, height, typical_rows, density, operator in plans:
+        print("  generic REPLACE %dx%d at (%d,%d), %d%% black" % (width, height, x, y, round(100 * density)))
+        generic_region(program, shapes.noise(rng, width, height, density), x, y, 0, None, 0, REPLACE)
+        reference = page_bitmap(program, x, y, width, height)
+        target = typical_target(rng, reference, typical_rows, 0.08)
+        flags = typical_flags(reference, target)
+        sltp = [int(flags[row]) ^ int(row > 0 and flags[row - 1]) for row in range(height)]
+        if [row for row in range(height) if flags[row]] != list(typical_rows) or sltp.count(1) < 2:
+            raise AssertionError("rows of the refinement target are not typical as planned")
+        changed = sum(a != b for r, s in zip(reference.rows, target.rows) for a, b in zip(r, s))
+        print("  template %d grat %s TPGRON %s at (%d,%d) %dx%d, %d pixels changed, SLTP %s"
+              % (template, list(grat), OPERATOR_NAMES[operator], x, y, width, height, changed,
+                 "".join(map(str, sltp))))
+        refinement_region(program, target, x, y, template, grat, 1, operator)
+    return program
+
+
 def height_sorted(symbols):
     return sorted(symbols, key=lambda symbol: symbol.height)
 
@@ -622,6 +685,7 @@ CASES = {
     "text_arith": case_text_arith,
     "text_huffman": case_text_huffman,
     "back_to_back": case_back_to_back,
+    "refinement_typical": case_refinement_typical,
 }
 
 

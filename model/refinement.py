@@ -14,7 +14,8 @@ TEMPLATES = (
      ("reference", 0, 0), ("reference", -1, 0), ("reference", 0, -1)),
 )
 CONTEXT_BITS = (13, 10)
-TYPICAL_CONTEXTS = (0x100, 0x040)
+# the SLTP contexts: reference (x, y) alone (T.88, Figures 14 and 15)
+TYPICAL_CONTEXTS = (0x100, 0x080)
 
 
 def refinement_contexts(template):
@@ -53,14 +54,14 @@ def typical_value(reference, x, y):
 
 
 def decode_refinement(decoder, contexts, width, height, template, grat, reference,
-                      offset_x=0, offset_y=0, typical=False):
+                      offset_x=0, offset_y=0, typical=False, typical_contexts=TYPICAL_CONTEXTS):
     """Decode a refinement bitmap (6.3.5) against reference."""
     region = Bitmap(width, height)
     pixels = template_pixels(template, grat)
     ltp = 0
     for y in range(height):
         if typical:
-            ltp ^= decoder.decode(contexts, TYPICAL_CONTEXTS[template])
+            ltp ^= decoder.decode(contexts, typical_contexts[template])
         for x in range(width):
             if ltp:
                 value = typical_value(reference, x - offset_x, y - offset_y)

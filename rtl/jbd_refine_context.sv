@@ -361,12 +361,12 @@ module jbd_refine_context
   end
 
   // The pseudo-pixel context has one bit set in the order above: reference (x,y) for
-  // template 0, reference (x+1,y) for template 1. Where an adaptive pixel repeats a fixed
+  // both templates (T.88, Figures 14 and 15). Where an adaptive pixel repeats a fixed
   // one, its address bit keeps the exclusive-or of the two, so the state is the one that
   // the full context selects.
   always_comb begin
     logic [12:0] constant;
-    constant = template_one ? 13'h0040 : 13'h0100;
+    constant = template_one ? 13'h0080 : 13'h0100;
     sltp_bits = constant;
     if (!template_one && refined_repeated) begin
       sltp_bits[3] = constant[3] ^ constant[refined_repeat_bit];

@@ -5,6 +5,7 @@ module jbd_reg_bridge (
   input  logic reg_reset,
   input  logic clk_core,
   input  logic core_reset,
+  input  logic port_reset,
 
   // register port, clk_reg
   input  logic reg_req,
@@ -40,6 +41,8 @@ module jbd_reg_bridge (
   logic request_capture;
   logic acknowledge;
   logic request_dropped;
+  logic [1:0] answered_write;
+  logic replay;
   logic [31:0] response_rdata;
 
   // interrupts, clk_reg
@@ -98,13 +101,15 @@ module jbd_reg_bridge (
     .q(request_core)
   );
 
-  // capture the held transfer and run one access
-  assign request_capture = ~csr_req & ~acknowledge & request_core;
+  // Capture the held transfer and run one access. Nothing is captured while
+  // the core is in reset, so the fields of a write that waits to be applied
+  // again stay in place.
+  assign request_capture = ~core_reset & ~csr_req & ~acknowledge & ~replay & request_core;
 
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
       csr_req <= 1'b0;
-    end else if (request_capture) begin
+    end else if (~csr_req & (request_capture | replay)) begin
       csr_req <= 1'b1;
     end else if (csr_ack) begin
       csr_req <= 1'b0;
@@ -132,11 +137,12 @@ module jbd_reg_bridge (
     end
   end
 
-  // answer and hold the read data until the request drops
+  // A core reset leaves the acknowledge and the answer alone, so that an
+  // answer already crossing to clk_reg completes with the data that it was
+  // given, and the read data never change while the acknowledge is high. The
+  // acknowledge falls only when the request drops.
   always_ff @(posedge clk_core) begin
-    if (core_reset) begin
-      acknowledge <= 1'b0;
-    end else if (csr_req & csr_ack) begin
+    if (~core_reset & csr_req & csr_ack & ~replay) begin
       acknowledge <= request_core & ~request_dropped;
     end else if (~request_core) begin
       acknowledge <= 1'b0;
@@ -144,8 +150,31 @@ module jbd_reg_bridge (
   end
 
   always_ff @(posedge clk_core) begin
-    if (csr_req & csr_ack) begin
+    if (~core_reset & csr_req & csr_ack & ~replay) begin
       response_rdata <= csr_rdata;
+    end
+  end
+
+  // A write answered before a core reset was undone by it, and the host can
+  // take its reg_ack during the reset. A write whose acknowledge is high in
+  // reset, or was high in the two cycles before, is marked and applied again as
+  // soon as the core leaves reset, ahead of any later request and without an
+  // acknowledge of its own. The two cycles cover a reg_ack just after
+  // rst_core_n falls, whose acknowledge drops before the reset synchronizer
+  // gives the reset. The mark needs the register port's reset to start clear.
+  always_ff @(posedge clk_core) begin
+    answered_write <= {answered_write[0], acknowledge & csr_write};
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (port_reset) begin
+      replay <= 1'b0;
+    end else if (core_reset) begin
+      if ((acknowledge & csr_write) | (|answered_write)) begin
+        replay <= 1'b1;
+      end
+    end else if (csr_req & csr_ack) begin
+      replay <= 1'b0;
     end
   end
 

@@ -50,6 +50,7 @@ module jbd_top
   logic core_reset;
   logic core_port_reset;
   logic reg_reset;
+  logic reg_port_reset;
 
   jbd_reset_sync u_core_reset_sync (
     .clk(clk_core),
@@ -78,6 +79,15 @@ module jbd_top
     .reset(reg_reset)
   );
 
+  // The register bridge's handshake levels in the core domain follow the
+  // register port's reset, not the core's.
+  jbd_reset_sync u_reg_port_reset_sync (
+    .clk(clk_core),
+    .rst_n(rst_reg_n),
+    .test_mode(test_mode),
+    .reset(reg_port_reset)
+  );
+
   // scan chains are stitched after placement
   assign scan_out = '0;
 
@@ -96,6 +106,7 @@ module jbd_top
     .reg_reset(reg_reset),
     .clk_core(clk_core),
     .core_reset(core_reset),
+    .port_reset(reg_port_reset),
     .reg_req(reg_req),
     .reg_write(reg_write),
     .reg_addr(reg_addr),

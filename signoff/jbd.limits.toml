@@ -13,8 +13,9 @@ ir_drop_pct = 2.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# macro power for the drop analysis
+# macro power for the drop analysis, at the corner of the targets (SS, 0.63 V)
 [power]
+corner = "SS"
 macro_mw.fakeram7_2048x39 = 3.0
 macro_mw.fakeram_256x128 = 1.5
 macro_mw.fakeram_256x64 = 1.5

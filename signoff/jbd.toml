@@ -143,12 +143,12 @@ reason = "register-port request and acknowledge levels of the four-phase handsha
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_bridge.request_write", "u_reg_bridge.request_addr", "u_reg_bridge.request_wdata"]
-reason = "held from the request's rise until its acknowledge, and taken when the synchronized request rises"
+reason = "held from the request's rise until its acknowledge, and taken while the synchronized request is high and the acknowledge low"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_bridge.response_rdata"]
-reason = "held from the acknowledge's rise until the request drops, and taken when the synchronized acknowledge rises"
+reason = "loaded only by the answer that raises the acknowledge, and not again until the request has dropped (a core reset leaves the answer and the acknowledge alone, and a write applied again after it loads nothing), and taken when the synchronized acknowledge rises"
 
 # hand-off views
 # make handoff writes them from the final database, and the committed copies

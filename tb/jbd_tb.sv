@@ -85,13 +85,19 @@ module jbd_tb;
   end
 
   // Generate clk_reg with its own phase
+  // A test can change the half period between accesses, and stretch one low phase to
+  // move clk_reg against clk_core.
+  real reg_half_period_ns = 2.0;
+  real reg_stretch_ns = 0.0;
+
   initial begin
     clk_reg = 1'b0;
     #1.37;
     forever begin
-      #2.0;
+      #(reg_half_period_ns + reg_stretch_ns);
+      reg_stretch_ns = 0.0;
       clk_reg = 1'b1;
-      #2.0;
+      #(reg_half_period_ns);
       clk_reg = 1'b0;
     end
   end
@@ -957,6 +963,334 @@ module jbd_tb;
     register_reset_scenario("generic_narrow");
   endtask
 
+  // port times for accesses across a core reset
+  realtime core_reset_fall = 0.0;
+  realtime core_reset_rise = 0.0;
+  realtime core_edge_time = 0.0;
+  realtime ack_time = 0.0;
+  logic answer_window_check = 1'b0;
+
+  always @(negedge rst_core_n) core_reset_fall = $realtime;
+  always @(posedge rst_core_n) core_reset_rise = $realtime;
+  always @(posedge clk_core) core_edge_time = $realtime;
+
+  // Give the longest delay from the fall of rst_core_n to the reg_ack of an access that
+  // the core answered before its reset
+  function automatic real answer_window_ns();
+    return 3.0 * core_period_ns + 6.0 * reg_half_period_ns;
+  endfunction
+
+  // Check reg_ack against the answer window
+  always @(posedge reg_ack) begin
+    ack_time = $realtime;
+    if (answer_window_check && !rst_core_n
+        && $realtime - core_reset_fall > answer_window_ns()) begin
+      fail($sformatf("reg_ack %0.3f ns after rst_core_n fell, with rst_core_n still low",
+                     $realtime - core_reset_fall));
+    end
+  end
+
+  // Draw a point inside a core cycle, clear of its edges
+  function automatic real cycle_offset_ns();
+    return real'($urandom_range(int'(core_period_ns * 1000.0) - 5, 5)) / 1000.0;
+  endfunction
+
+  // Pulse rst_core_n at a random point of the core cycle delay_cycles from now
+  task automatic core_reset_pulse(input int delay_cycles, input int low_cycles);
+    realtime fall;
+    fall = core_edge_time + real'(delay_cycles) * core_period_ns + cycle_offset_ns();
+    while (fall <= $realtime) fall += core_period_ns;
+    #(fall - $realtime);
+    rst_core_n = 1'b0;
+    repeat (low_cycles) @(posedge clk_core);
+    #(cycle_offset_ns());
+    rst_core_n = 1'b1;
+  endtask
+
+  // Move clk_reg against clk_core and wait for a falling clk_reg edge
+  task automatic shift_register_clock();
+    reg_stretch_ns = real'($urandom_range(int'(core_period_ns * 1000.0) - 1, 0)) / 1000.0;
+    repeat (2) @(negedge clk_reg);
+  endtask
+
+  // Run one access at once
+  task automatic host_access(input logic write, input logic [11:0] address,
+                             input logic [31:0] wdata, output logic [31:0] rdata);
+    int status;
+    u_register_host.access(write, address, wdata, 1'b1, rdata, status);
+    if (status != 0) fail($sformatf("no reg_ack for the access of register 0x%03h", address));
+  endtask
+
+  // Run one access against a core reset pulse and wait until the core is out of reset
+  // The pulse counts from reg_req, or from reg_ack when after_ack is set.
+  task automatic reset_trial(input logic write, input logic [11:0] address,
+                             input logic [31:0] wdata, input int delay_cycles,
+                             input int low_cycles, input logic after_ack,
+                             output logic [31:0] rdata, output real ack_delay);
+    shift_register_clock();
+    fork
+      host_access(write, address, wdata, rdata);
+      begin
+        if (after_ack) @(posedge reg_ack);
+        core_reset_pulse(delay_cycles, low_cycles);
+      end
+    join
+    ack_delay = ack_time - core_reset_fall;
+    wait_core(RESET_EXIT_EDGES + 2);
+  endtask
+
+  // Sort reg_ack against the fall of rst_core_n
+  // Class 0 is more than 2 core cycles before the fall, 1 the 2 cycles before it, in
+  // which a write may or may not be applied again, 2 inside the answer window, and
+  // 3 after it.
+  function automatic int ack_class(input real ack_delay);
+    if (ack_delay < -2.0 * core_period_ns) return 0;
+    if (ack_delay < 0.0) return 1;
+    if (ack_delay <= answer_window_ns()) return 2;
+    return 3;
+  endfunction
+
+  // Describe a trial for a failure message
+  function automatic string trial_text(input int delay_cycles, input int low_cycles,
+                                       input logic after_ack, input real ack_delay);
+    return $sformatf("reset %0d cycles after reg_%s for %0d cycles, reg_ack %0.3f ns after fall",
+                     delay_cycles, after_ack ? "ack" : "req", low_cycles, ack_delay);
+  endfunction
+
+  // Write AT_0 across a core reset
+  // The write must be in effect after the reset when its reg_ack came after the fall,
+  // and must not be when it came more than 2 core cycles before.
+  int near_writes_applied = 0;
+
+  task automatic reset_write_trials(input int trials, input int first_delay,
+                                    input int last_delay, input logic after_ack,
+                                    inout int counts[4]);
+    logic [31:0] value;
+    logic [31:0] data;
+    real ack_delay;
+    int delay;
+    int low;
+    int class_index;
+    logic wrong;
+    for (int trial = 0; trial < trials; trial++) begin
+      value = $urandom() | 32'h1;
+      delay = $urandom_range(last_delay, first_delay);
+      low = $urandom_range(12, 5);
+      reset_trial(1'b1, REG_AT_0, value, delay, low, after_ack, data, ack_delay);
+      class_index = ack_class(ack_delay);
+      counts[class_index]++;
+      host_access(1'b0, REG_AT_0, '0, data);
+      if (class_index == 1 && data === value) near_writes_applied++;
+      case (class_index)
+        0: wrong = data !== 32'h0;
+        1: wrong = data !== 32'h0 && data !== value;
+        default: wrong = data !== value;
+      endcase
+      if (wrong) begin
+        fail($sformatf("AT_0 write of 0x%08h, %s: AT_0 reads 0x%08h", value,
+                       trial_text(delay, low, after_ack, ack_delay), data));
+      end
+    end
+  endtask
+
+  // Write START across a core reset
+  // A START taken after the reset meets the reset registers, whose AT pixel A1 at (0,0)
+  // is refused with error 0x02. A START taken only before it leaves STATUS cleared.
+  task automatic reset_start_trials(input int trials, input int first_delay, input int last_delay,
+                                    input int first_low, input int last_low,
+                                    input logic after_ack, inout int counts[4]);
+    logic [31:0] data;
+    real ack_delay;
+    int delay;
+    int low;
+    int class_index;
+    logic refused;
+    logic cleared;
+    logic wrong;
+    for (int trial = 0; trial < trials; trial++) begin
+      delay = $urandom_range(last_delay, first_delay);
+      low = $urandom_range(last_low, first_low);
+      reset_trial(1'b1, REG_CONTROL, 32'h1, delay, low, after_ack, data, ack_delay);
+      class_index = ack_class(ack_delay);
+      counts[class_index]++;
+      host_access(1'b0, REG_STATUS, '0, data);
+      refused = data[15:0] === {ERR_AT_POSITION, 8'h04};
+      cleared = data[15:0] === 16'h0;
+      case (class_index)
+        0: wrong = !cleared;
+        1: wrong = !cleared && !refused;
+        default: wrong = !refused;
+      endcase
+      if (wrong) begin
+        fail($sformatf("START with clk_reg at %0.1f ns, %s: STATUS reads 0x%08h",
+                       2.0 * reg_half_period_ns, trial_text(delay, low, after_ack, ack_delay),
+                       data));
+      end
+    end
+  endtask
+
+  // Read AT_0 across a core reset
+  // A read whose reg_ack comes inside the answer window returns the value from before
+  // the reset, and any later one the reset value.
+  task automatic reset_read_trials(input int trials, inout int counts[4]);
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] expected;
+    real ack_delay;
+    int delay;
+    int low;
+    for (int trial = 0; trial < trials; trial++) begin
+      value = $urandom() | 32'h1;
+      host_access(1'b1, REG_AT_0, value, data);
+      delay = $urandom_range(8, 0);
+      low = $urandom_range(12, 5);
+      reset_trial(1'b0, REG_AT_0, '0, delay, low, 1'b0, data, ack_delay);
+      counts[ack_class(ack_delay)]++;
+      expected = (ack_delay <= answer_window_ns()) ? value : 32'h0;
+      if (data !== expected) begin
+        fail($sformatf("AT_0 read, %s: reads 0x%08h, expected 0x%08h",
+                       trial_text(delay, low, 1'b0, ack_delay), data, expected));
+      end
+      host_access(1'b0, REG_AT_0, '0, data);
+      if (data !== 32'h0) fail($sformatf("AT_0 reads 0x%08h after the core reset", data));
+    end
+  endtask
+
+  // Follow a write across a core reset with a second request at once
+  // The second request goes up in the cycle after the first reg_ack. Raised while
+  // rst_core_n is low, it must wait for the reset to end. Either way it comes after the
+  // first write applied again: a second write of AT_0 wins, a write of AT_1 leaves both
+  // in effect, and a read of AT_0 returns the first value.
+  task automatic reset_second_trials(input int trials, inout int raised_in_reset[3]);
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [31:0] data;
+    logic [31:0] second_data;
+    logic [31:0] expected;
+    real first_delay;
+    realtime second_request;
+    realtime second_ack;
+    string follower;
+    int variant;
+    int delay;
+    int low;
+    for (int trial = 0; trial < trials; trial++) begin
+      variant = trial % 3;
+      first = $urandom() | 32'h1;
+      second = $urandom() | 32'h2;
+      delay = $urandom_range(8, 4);
+      low = $urandom_range(30, 16);
+      shift_register_clock();
+      fork
+        begin
+          host_access(1'b1, REG_AT_0, first, data);
+          first_delay = ack_time - core_reset_fall;
+          second_request = $realtime;
+          if (variant == 0) host_access(1'b1, REG_AT_0, second, second_data);
+          else if (variant == 1) host_access(1'b1, REG_AT_1, second, second_data);
+          else host_access(1'b0, REG_AT_0, '0, second_data);
+          second_ack = ack_time;
+        end
+        core_reset_pulse(delay, low);
+      join
+      wait_core(RESET_EXIT_EDGES + 2);
+      if (first_delay <= 0.0) fail("reg_ack of the first write came before rst_core_n fell");
+      if (second_request < core_reset_rise) begin
+        raised_in_reset[variant]++;
+        if (second_ack <= core_reset_rise) begin
+          fail($sformatf("second request raised in reset: reg_ack %0.3f ns before rst_core_n rose",
+                         core_reset_rise - second_ack));
+        end
+      end
+      if (variant == 2 && second_data !== first) begin
+        fail($sformatf("read of AT_0 after the write of 0x%08h across the reset returns 0x%08h",
+                       first, second_data));
+      end
+      expected = (variant == 0) ? second : first;
+      host_access(1'b0, REG_AT_0, '0, data);
+      if (data !== expected) begin
+        if (variant == 2) follower = "read";
+        else follower = "second write";
+        fail($sformatf("AT_0 reads 0x%08h after a write of 0x%08h across the reset and a %s",
+                       data, first, follower));
+      end
+      if (variant == 1) begin
+        host_access(1'b0, REG_AT_1, '0, data);
+        if (data !== second) begin
+          fail($sformatf("AT_1 reads 0x%08h after its write of 0x%08h raised in reset", data,
+                         second));
+        end
+      end
+    end
+  endtask
+
+  // Print the classes of one trial set
+  task automatic note_classes(input string what, input int counts[4]);
+    string window;
+    window = $sformatf("%0d inside the %0.1f ns window", counts[2], answer_window_ns());
+    note($sformatf("%s: reg_ack %0d before the fall, %0d within 2 cycles before it, %s, %0d after",
+                   what, counts[0], counts[1], window, counts[3]));
+  endtask
+
+  // reset_access run
+  task automatic run_reset_access();
+    int writes[4] = '{0, 0, 0, 0};
+    int late_writes[4] = '{0, 0, 0, 0};
+    int writes_after_ack[4] = '{0, 0, 0, 0};
+    int reads[4] = '{0, 0, 0, 0};
+    int starts[4] = '{0, 0, 0, 0};
+    int slow_starts[4] = '{0, 0, 0, 0};
+    int slow_starts_after_ack[4] = '{0, 0, 0, 0};
+    int second[3] = '{0, 0, 0};
+
+    configure_channels(20, 0, 0, 0, 0, 2);
+    reset_block();
+    answer_window_check = 1'b1;
+
+    // writes of AT_0
+    reset_write_trials(120, 0, 8, 1'b0, writes);
+    note_classes("AT_0 writes, reset 0 to 8 cycles after reg_req", writes);
+    reset_write_trials(40, 13, 20, 1'b0, late_writes);
+    note_classes("AT_0 writes, reset 13 to 20 cycles after reg_req", late_writes);
+    note($sformatf("AT_0 writes with reg_ack within 2 cycles before the fall: %0d applied again",
+                   near_writes_applied));
+    reset_write_trials(12, 3, 8, 1'b1, writes_after_ack);
+    note_classes("AT_0 writes, reset 3 to 8 cycles after reg_ack", writes_after_ack);
+
+    // reads of AT_0
+    reset_read_trials(40, reads);
+    note_classes("AT_0 reads", reads);
+
+    // second request during the reset
+    reset_second_trials(45, second);
+    note($sformatf("second request raised in reset: AT_0 write %0d, AT_1 write %0d, AT_0 read %0d",
+                   second[0], second[1], second[2]));
+
+    // START at both register clock periods
+    reset_start_trials(30, 0, 8, 5, 12, 1'b0, starts);
+    note_classes("START, clk_reg 4 ns", starts);
+    reg_half_period_ns = 5.0;
+    reset_start_trials(40, 6, 14, 16, 30, 1'b0, slow_starts);
+    note_classes("START, clk_reg 10 ns", slow_starts);
+    reset_start_trials(8, 3, 8, 5, 12, 1'b1, slow_starts_after_ack);
+    note_classes("START, clk_reg 10 ns, reset after reg_ack", slow_starts_after_ack);
+    reg_half_period_ns = 2.0;
+    answer_window_check = 1'b0;
+
+    // Fail a run that missed a case, because its checks then prove little.
+    if (writes[2] == 0 || writes[3] == 0 || late_writes[0] == 0 || late_writes[2] == 0
+        || writes_after_ack[0] != 12) begin
+      fail("AT_0 writes did not reach every reg_ack case");
+    end
+    if (reads[2] == 0 || reads[3] == 0) fail("AT_0 reads did not reach both sides of the window");
+    if (second[0] == 0 || second[1] == 0 || second[2] == 0) begin
+      fail("no second request of some kind was raised while rst_core_n was low");
+    end
+    if (starts[2] == 0 || slow_starts[2] == 0 || slow_starts_after_ack[0] != 8) begin
+      fail("START did not reach every reg_ack case");
+    end
+  endtask
+
   // bist run
   task automatic run_bist();
     longint start;
@@ -1214,6 +1548,10 @@ module jbd_tb;
         configure_channels(40, 1, 1, 1, 1, 3);
         run_case("refinement", 1'b1);
       end
+      "refinement_typical": begin
+        configure_channels(4, 1, 1, 1, 1, 3);
+        run_case("refinement_typical", 1'b1);
+      end
       "dictionary": begin
         configure_channels(30, 1, 1, 1, 1, 3);
         run_case("dictionary", 1'b1);
@@ -1231,6 +1569,7 @@ module jbd_tb;
         $display("FIGURE segment_cycles %0.2f", worst_segment_cycles);
       end
       "resets": run_resets();
+      "reset_access": run_reset_access();
       "bist": run_bist();
       "errors": run_errors();
       "backpressure": begin

@@ -51,6 +51,7 @@ module jbd_tb_page_memory #(
 
   // channel settings
   int latency = 8;
+  int latency_spread = 0;
   int rreq_stall_mode = 0;
   int wr_stall_mode = 0;
   int rdata_stall_mode = 0;
@@ -82,6 +83,13 @@ module jbd_tb_page_memory #(
     rreq_stall_mode = rreq_mode;
     wr_stall_mode = wr_mode;
     rdata_stall_mode = rdata_mode;
+  endtask
+
+  // Draw each read latency from low to high
+  // Data still returns in request order, so a short draw waits behind a longer one.
+  task automatic configure_latency_range(input int low, input int high);
+    latency = (low < 1) ? 1 : low;
+    latency_spread = (high > latency) ? high - latency : 0;
   endtask
 
   // Draw the next stall length
@@ -210,6 +218,7 @@ module jbd_tb_page_memory #(
     if (rreq_valid && rreq_ready) begin
       reads_accepted++;
       entry.due = 64'(cycle + latency);
+      if (latency_spread > 0) entry.due += 64'($urandom_range(latency_spread, 0));
       entry.address = rreq_addr;
       if (rreq_addr >= 28'(DEPTH)) begin
         report($sformatf("read of 0x%07h beyond the modelled page", rreq_addr));
