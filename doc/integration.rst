@@ -123,33 +123,33 @@ grid connects to the M9 straps. Inside the block a mesh of M8 straps
 cell rails and the macros' M4 pins through via stacks, and M3 to M7 carry no
 supply.
 
-The block's static IR drop is held to 2% on each rail, measured from its M9
-pins with ideal supplies there. The drops of the levels add, so a rail that
-the SoC holds to 2% from its own supplies to the cells leaves its grid only
-what the block does not use:
+The block's static IR drop is held to 2% on each rail at SS (0.63 V, so 12.6
+mV), measured from its M9 pins with ideal supplies there. The drops of the
+levels add, so a rail that the SoC holds to 2% from its own supplies to the
+cells leaves its grid only what the block does not use:
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Drop inside the block (run r24)
+     - Drop inside the block (run r25, TT)
      - Block's share
      - Left for the SoC's grid
    * - VDD
-     - 9.65 mV (1.38% of 0.7 V)
-     - 2% (14.0 mV)
-     - 4.35 mV (0.62%)
+     - 11.0 mV (1.75% of 0.63 V)
+     - 2% (12.6 mV)
+     - 1.6 mV (0.25%)
    * - VSS
-     - 6.78 mV (0.97% of 0.7 V)
-     - 2% (14.0 mV)
-     - 7.22 mV (1.03%)
+     - 6.90 mV (1.10% of 0.63 V)
+     - 2% (12.6 mV)
+     - 5.7 mV (0.90%)
 
-The drop was computed for 134.6 mW, the power of the testbench's workload at
-TT with each 2048x39 macro at 3 mW and each other macro at 1.5 mW (run r24,
-the sign-off's ir and power checks; run r22 had 6.27 mV on VDD and 10.9 mV
-on VSS at 134.39 mW). The supply stacks have at most two cuts a level,
-against seven in run r12, whose drops were 4.94 mV on VDD and 6.55 mV on
-VSS. Four instances take 539 mW on that workload.
+The sign-off of run r25 computed the drop at its typical corner (TT, 0.7 V
+supply) for the power of the testbench's workload, with each 2048x39 macro
+at 3 mW and each other macro at 1.5 mW. The shares above are of 0.63 V, the
+supply of the corner at which the requirements set the limit. The drop at
+SS has not been computed yet. The supply stacks have at most two cuts a
+level. Four instances take about 539 mW on that workload at TT (run r24).
 
 Clocks
 ======
@@ -165,8 +165,8 @@ Clocks
    * - clk_core
      - east
      - 900 MHz (1.111 ns)
-     - It must run whenever rst_core_n is low. The block's constraints
-       assume 33 ps of setup and 8 ps of hold uncertainty.
+     - It must run whenever rst_core_n or rst_reg_n is low. The block's
+       constraints assume 33 ps of setup and 8 ps of hold uncertainty.
    * - clk_reg
      - south
      - 250 MHz (4.0 ns), asynchronous to clk_core
@@ -236,9 +236,10 @@ and the interrupts are on clk_reg. A register access crosses to clk_core as a
 four-phase handshake, whose address and data stay stable while the request is
 high, and the interrupt levels return through two-flop synchronizers. Every
 crossing is bounded at one core period (1.111 ns) in the block's constraints.
-With the core out of reset, reg_ack comes 7 clk_reg cycles after reg_req
-rises. Your SoC timing must treat the two clocks as asynchronous at the
-block's pins.
+With the core out of reset, reg_ack comes at the fifth to seventh clk_reg edge
+after the first edge at which reg_req is high, depending on the phase of the
+two clocks and on the access (*logbook-jbd interface*, Register protocol).
+Your SoC timing must treat the two clocks as asynchronous at the block's pins.
 
 Resets
 ======
@@ -246,9 +247,11 @@ Resets
 Both reset inputs are asynchronous and active low. Each passes a three-flop
 synchronizer on its own clock, so its domain enters reset on the third or
 fourth clock edge after the input falls and leaves it on the third or fourth
-edge after it rises. Hold each input low for at least 4 cycles of its clock
-with the clock running. The two resets may be applied in any order and each
-alone.
+edge after it rises. rst_reg_n also passes one on clk_core, which clears the
+register bridge's mark of a write waiting to be applied again. Hold each input
+low for at least 4 cycles of its clock with the clock running, and keep
+clk_core running while rst_reg_n is low as well. The two resets may be applied
+in any order and each alone.
 
 .. list-table::
    :header-rows: 1
@@ -264,11 +267,16 @@ alone.
        accepted. Macro contents are kept but are not relied on.
      - cs_tready, pm_rreq_valid, pm_wr_valid and pm_rdata_ready are 0 from
        the second or third edge, no later than the logic's reset. A register
-       access waits without reg_ack and completes after the reset. The
-       interrupts fall.
+       access that the core answered before the reset can still complete with
+       reg_ack up to 3 clk_core plus 3 clk_reg cycles after rst_core_n falls
+       (15.4 ns at 900 and 250 MHz), a read with the value from before the
+       reset. Any other access waits without reg_ack and completes after the
+       reset. The interrupts fall.
    * - rst_reg_n
-     - returns the clk_reg half of the register bridge to idle. Decoding,
-       BIST and the core registers go on unchanged.
+     - returns the clk_reg half of the register bridge to idle, and through
+       its own synchronizer on clk_core clears the bridge's mark of a write
+       waiting to be applied again. Decoding, BIST and the core registers go
+       on unchanged.
      - reg_ack and the interrupts are 0. A request is not taken, and one in
        progress is carried out at most once.
 
@@ -387,20 +395,25 @@ Write CONTROL with 0x2 (STREAM_FLUSH) to remove it, and decode that region
 another way.
 
 After a core reset, every register is at its reset value and the dictionary
-store and directory are empty. A register write that was in flight when the
-reset began is applied after it, and a START in flight is then taken, so read
-STATUS first. Do the following before the next START:
+store and directory are empty. A register write whose reg_ack came more than
+one clk_core cycle after rst_core_n fell is in effect after the reset, and a
+START among them is then taken, so read STATUS first. A read whose reg_ack
+came within 15.4 ns of the fall can return the value from before the reset
+(*logbook-jbd interface*, Resets). Do the following before the next START:
 
-#. If the input DMA was not reset with the block and a region's packet was in
-   flight, the rest of that packet is still queued. Write CONTROL with 0x2
-   (STREAM_FLUSH) and poll STATUS until bit 3 clears. A flush drops
-   everything through the next cs_tlast beat, so it must not be issued when
-   no packet was interrupted.
+#. If the input DMA was not reset with the block and was in the middle of any
+   packet, the rest of that packet is still queued. It need not be the
+   interrupted region's packet, because the stream FIFO can hold beats of the
+   next one. Write CONTROL with 0x2 (STREAM_FLUSH) once and poll STATUS until
+   bit 3 clears. A flush drops everything through the next cs_tlast beat, so
+   it must not be issued when the DMA was between packets.
 #. Write IRQ_ENABLE again. The table memory keeps its contents through a core
    reset, so reload the Huffman tables only if the reset may have cut a table
    load short.
 #. Decode again the dictionaries that the next text regions use, and redo the
-   region that the reset interrupted, whose page area is damaged.
+   region that the reset interrupted, whose page area is damaged. Queue its
+   packet again, and every later packet that the DMA had begun to send,
+   because the reset emptied the stream FIFO.
 
 After a reset of the register domain alone, decoding has gone on. Repeat any
 access that got no reg_ack, but read STATUS before you repeat a START, because
@@ -442,14 +455,18 @@ Known limits
    * - line cycles
      - A full-width line must decode in 16,000 cycles. The workload's slowest
        line takes 14,436, which leaves 1,564 cycles for gaps in the stream.
-       Content built to keep one context bank pair busy can take about 21,600.
+       Content that keeps one context bank pair busy, for example any noisy
+       row under a blank row with GBTEMPLATE 1, can miss it, and the stall
+       bound allows up to about 28,800 cycles.
      - testbench workload (runs r08 and r12), *logbook-jbd specification*,
        Stall bound
    * - text-region rate
-     - One row segment a cycle only at low page-read latency: 0.94 segments a
-       cycle at 2 cycles of latency, 0.58 at 20, 0.115 at 150 to 200
-     - unit simulation of the page path, *logbook-jbd specification*,
-       Text-region rate
+     - One row segment (up to 64 pixels of one symbol row) a cycle is not
+       reached. At the ports the block gives 0.55 to 0.86 segments a cycle at
+       2 cycles of page-read latency, 0.48 to 0.57 at 20 and 0.085 to 0.105
+       at 150 to 200, depending on glyph height and coding
+     - `make text-rate` (RTL of commit 6cd0fd8), *logbook-jbd
+       specification*, Text-region rate
    * - port register clock at FF
      - the page engine's read_data_valid register, on the pm_rdata_valid
        input path, gets its clock 57.0 ps after the registers' mean at FF,

@@ -6,8 +6,8 @@ This document gives what you see at the ports and registers of logbook-jbd,
 fully enough to verify the block from outside. Pixels are 1 for black, and in
 every pixel vector bit i is the pixel at x0 + i, which makes the least
 significant bit the leftmost pixel. Page word addresses count 128-bit words,
-and page pixel (x, y) is bit x mod 128 of word PAGE_BASE + y × PAGE_STRIDE +
-floor(x / 128).
+and page pixel (x, y) is bit x mod 128 of word (PAGE_BASE + y × PAGE_STRIDE +
+floor(x / 128)) mod 2\ :sup:`28`.
 
 Ports
 =====
@@ -261,7 +261,7 @@ The words that a region touches are these:
        left of the page, or in a word at or beyond PAGE_STRIDE, reads as 0
        without a request. Rows below the page are read like any other.
        Reference rows are requested at most two rows ahead of the refined
-       row.
+       row. Every reference pixel outside the region's rectangle is 0.
    * - symbol dictionary
      - none
    * - text region
@@ -271,7 +271,10 @@ The words that a region touches are these:
 
 irq_done means that every write of the region has been accepted. After an
 error, the writes accepted until then stay in the page, and the region's
-rectangle must be taken as damaged. The block takes and drops the read data
+rectangle must be taken as damaged. Up to two writes that the block had
+already handed to the port when the error was raised stay offered until the
+fabric takes them, so they can be accepted after irq_error has risen. They lie
+within the region's rectangle. The block takes and drops the read data
 still owed for the aborted region and offers no new read until all of it has
 returned.
 
@@ -293,10 +296,11 @@ applies to the byte feed of an arithmetic-coded region as well, so you set
 the field to 0 for those regions.
 
 The block can take beats of the next packet before its START, into an input
-FIFO of 8 beats, and then holds cs_tready low until the region takes them. An arithmetic-coded region that needs bytes after its last kept byte
-reads 0xFF, as T.88, Annex E, prescribes, and raises no error. A Huffman-coded
-region stops with error 0x14 when its stream ends before a value or inside
-the range bits of one, and with 0x12 when it ends inside a code.
+FIFO of 8 beats, and then holds cs_tready low until the region takes them. An
+arithmetic-coded region that needs bytes after its last kept byte reads 0xFF,
+as T.88, Annex E, prescribes, and raises no error. A Huffman-coded region
+stops with error 0x14 when its stream ends before a value or inside the range
+bits of one, and with 0x12 when it ends inside a code.
 
 Packet boundaries are kept as follows:
 
@@ -314,9 +318,9 @@ Packet boundaries are kept as follows:
      - nothing is taken, and the packet stays at the port for STREAM_FLUSH or
        a corrected START
    * - STREAM_FLUSH while idle
-     - every beat through the next cs_tlast beat after the request is
-       discarded, including beats already in the FIFO, and STATUS[3] is high
-       until that beat is taken
+     - beats are discarded in stream order through the first cs_tlast beat,
+       which can be a beat already in the FIFO, and STATUS[3] is high until
+       that beat is discarded
    * - START while a discard or flush is in progress
      - the region is accepted, STATUS.busy is high while it waits, and it
        begins with the beat after the discarded cs_tlast beat
@@ -326,8 +330,9 @@ Packet boundaries are kept as follows:
    * - STREAM_FLUSH while a discard is in progress
      - the flush ends at the same cs_tlast beat as the discard
    * - core reset
-     - the FIFO is emptied, and the rest of an interrupted packet stays at the
-       port until STREAM_FLUSH removes it
+     - the FIFO, which can hold beats of the packet after the interrupted
+       region's, is emptied. The rest of the packet that was being sent at
+       the reset stays at the port until STREAM_FLUSH removes it.
 
 Register protocol
 =================
@@ -336,10 +341,14 @@ The host holds reg_req, reg_write, reg_addr and reg_wdata stable until the
 cycle in which reg_ack is high, and that cycle completes the transfer, with
 reg_rdata valid for a read. reg_ack is high for exactly one cycle for each
 transfer, and the host may start the next transfer in the following cycle.
-With the core out of reset, reg_ack comes 7 clk_reg cycles after reg_req is
-raised. No register has a side effect on a read. Reserved bits, addresses
-outside the map and addresses that are not a multiple of 4 read 0 and ignore
-writes.
+With the core out of reset and the clocks at 900 and 250 MHz, reg_ack is high
+at the fifth or sixth rising clk_reg edge after the first edge at which
+reg_req is high, and at the sixth or seventh when the transfer starts in the
+cycle after the previous reg_ack. A register other than TABLE gives the lower
+count. The count depends on the phase of the two clocks, so the host waits
+for reg_ack. No register has a side effect on a read, except that a refused
+TABLE read sets STATUS[4]. Reserved bits, addresses outside the map and
+addresses that are not a multiple of 4 read 0 and ignore writes.
 
 Resets
 ======
@@ -347,12 +356,14 @@ Resets
 Both reset inputs are asynchronous and active low, and each is taken on an
 edge of its own clock through a synchronizer of three flops. The clock must
 run during reset, and the input must stay low for at least 4 cycles of its
-clock. The logic enters reset on the third or fourth rising edge after the
-input falls and leaves it on the third or fourth rising edge after the input
-rises, depending on when the first flop resolves. The outputs
-pm_rreq_valid, pm_wr_valid, pm_rdata_ready and cs_tready are masked by a
-synchronizer of two flops of their own, so they fall on the second or third
-rising edge, never after the logic has entered reset.
+clock. rst_reg_n also passes a synchronizer of three flops on clk_core, which
+clears the register bridge's mark of a write waiting to be applied again, so
+clk_core must run while rst_reg_n is low as well. The logic enters reset on
+the third or fourth rising edge after the input falls and leaves it on the
+third or fourth rising edge after the input rises, depending on when the first
+flop resolves. The outputs pm_rreq_valid, pm_wr_valid, pm_rdata_ready and
+cs_tready are masked by a synchronizer of two flops of their own, so they fall
+on the second or third rising edge, never after the logic has entered reset.
 
 .. list-table::
    :header-rows: 1
@@ -374,17 +385,23 @@ rising edge, never after the logic has entered reset.
      - 0
      - 1, with data discarded during the drain window
    * - reg_req
-     - waits without reg_ack
+     - an access that the core answered before its reset can still complete
+       within the window below, and any other waits without reg_ack
      - completes against the reset registers
    * - irq_done, irq_error
      - fall, because IRQ_STATUS is cleared
      - follow IRQ_STATUS and IRQ_ENABLE
 
-A register write in flight when the core resets is applied after the reset.
-If it had already been applied before the reset, it is applied again after it.
-A core reset clears every register, empties the dictionary store and
-directory, aborts a region or BIST run, and loses page writes not yet
-accepted.
+An access that the core answered before its reset can still complete with
+reg_ack up to 3 clk_core cycles plus 3 clk_reg cycles after rst_core_n falls
+(15.4 ns at 900 and 250 MHz). A read completed in that window returns the
+value from before the reset. A write whose reg_ack comes after rst_core_n
+falls is applied again after the reset, and so can be one whose reg_ack came
+up to 2 clk_core cycles before the fall. After the window an access waits
+without reg_ack while the core is in reset and completes against the reset
+registers, so a write still in flight is applied after the reset. A core reset
+clears every register, empties the dictionary store and directory, aborts a
+region or BIST run, and loses page writes not yet accepted.
 
 .. list-table::
    :header-rows: 1
@@ -394,7 +411,8 @@ accepted.
      - While the register domain is in reset
      - After it leaves reset
    * - reg_ack
-     - 0, and a request is not taken
+     - 0, and a request is not taken. The bridge's mark of a write waiting
+       to be applied again after a core reset is cleared.
      - the first request completes normally
    * - irq_done, irq_error
      - 0 from the first clk_reg edge after the domain enters reset
@@ -456,7 +474,9 @@ says otherwise.
      - REGION_CYCLES
      - RO
      - [31:0] core cycles from the accepted START of the last region to its
-       done or error, context clearing included, saturating at 0xFFFFFFFF
+       done or error, context clearing included, saturating at 0xFFFFFFFF. A
+       dictionary stopped by SDNUMINSYMS and a text region with
+       SBNUMINSTANCES 0 end without waiting for context clearing.
    * - 0x020
      - BIST_STATUS
      - RO
@@ -633,26 +653,29 @@ emitted stay in the page and those not yet emitted are dropped.
 Commands and status
 -------------------
 
-START is taken when the block is idle and BIST is not running. Only an
-accepted START clears STATUS.done, STATUS.error, the error code and STATUS[4],
-and it sets STATUS.busy until the region ends. The end sets done or error,
-with the code, and sets the matching IRQ_STATUS bit. A region refused at START
+START is taken when the block is idle and BIST is not running. A START that
+is taken clears STATUS.done, STATUS.error, the error code and STATUS[4], also
+when the region is then refused, and it sets STATUS.busy until the region
+ends. The end sets done or error, with the code, and sets the matching
+IRQ_STATUS bit. A region refused at START
 sets error at once. A write of 1 to an IRQ_STATUS bit clears it, and an event
 in the same cycle leaves the bit set, so that no event is lost.
 
-STREAM_FLUSH and DICTIONARY_CLEAR are ignored while busy. BIST_START is
-ignored while busy, while BIST runs and while test_mode is high. When START
-and BIST_START come in one write, BIST_START is dropped. When START and
-STREAM_FLUSH come in one write, the flush is done first. BIST raises no
-interrupt, and you poll BIST_STATUS instead. BIST_FAIL and the BIST done and
-fail flags are cleared when BIST starts.
+STREAM_FLUSH and DICTIONARY_CLEAR are ignored while busy and taken while BIST
+runs. BIST_START is ignored while busy, while BIST runs and while test_mode is
+high. When START and BIST_START come in one write, BIST_START is dropped. When
+START and STREAM_FLUSH come in one write, the flush is done first, and when
+START and DICTIONARY_CLEAR come in one write, the clear is done first. BIST
+raises no interrupt, and you poll BIST_STATUS instead. BIST_FAIL and the BIST
+done and fail flags are cleared when BIST starts.
 
-LINE_CYCLES counts generic and refinement regions only and is cleared when one
-starts. The count of a region's first row runs from the end of context
-clearing, and that of every other row from the end of the row before, to the
-row's own end. A row ends with its last decision, or for a typical row with
-the end of its copy, and its count includes its SLTP decision and stalls.
-REGION_CYCLES also counts a region refused at START.
+LINE_CYCLES counts generic and refinement regions only. It is cleared only
+when an accepted generic or refinement region begins decoding, so a refused
+START leaves it unchanged. The count of a region's first row runs from the end
+of context clearing, and that of every other row from the end of the row
+before, to the row's own end. A row ends with its last decision, or for a
+typical row with the end of its copy, and its count includes its SLTP decision
+and stalls. REGION_CYCLES also counts a region refused at START.
 
 A write to a parameter register (0x040 to 0x070) while STATUS.busy is high is
 dropped without a flag, and the running region keeps its parameters.
@@ -683,17 +706,17 @@ the symbol-ID table, in the table memory of 256 words, one line a word.
    * - 29
      - RANGELOW follows in the next word, in two's complement
    * - 30
-     - reserved, 0
+     - not used by the decoder, stored as written (write 0)
    * - 31
      - last line of the table
 
 When bit 29 is 0, RANGELOW is the line's index within its table, counting
 lines and not words, which suits the symbol-ID table. A table is the run of
-lines from its base word to the line with bit 31 set. A line with PREFLEN
-above 16 never matches, and a walk that finds no match within 256 words stops
-the region with 0x12. The symbol-ID table
-takes one word for each of SBNUMSYMS symbols, and it must fit in the 256 words
-together with the SBHUFFFS, SBHUFFDS and SBHUFFDT tables.
+lines from its base word to the line with bit 31 set, and a table that runs
+past word 255 continues at word 0. A line with PREFLEN above 16 never matches,
+and a walk that finds no match within 256 words stops the region with 0x12.
+The symbol-ID table takes one word for each of SBNUMSYMS symbols, and it must
+fit in the 256 words together with the SBHUFFFS, SBHUFFDS and SBHUFFDT tables.
 
 Error codes
 ===========
@@ -701,8 +724,11 @@ Error codes
 Codes 0x01 to 0x0B are found at START and consume no stream data. When
 several settings are refused, the lowest code is reported. The AT check
 (0x02) applies to generic regions and dictionaries, and the size and operator
-checks (0x08 and 0x09) to every region type except dictionaries. The other
-codes arise while decoding, and an arithmetic-coded region never raises 0x14.
+checks (0x08 and 0x09) to every region type except dictionaries. Codes 0x04
+and 0x05 apply to dictionaries, 0x03 and 0x0B to refinement regions, and 0x06,
+0x07 and 0x0A to text regions. A region ignores the fields and AT positions
+that it does not read. The other codes arise while decoding, and an
+arithmetic-coded region never raises 0x14.
 
 .. list-table::
    :header-rows: 1
@@ -787,14 +813,16 @@ Requests that meet
    * - Huffman table
      - TABLE access while busy or while BIST runs
      - refused: a read returns 0, a write is dropped, and STATUS[4] stays set
-       until the next accepted START
+       until the next START is taken
    * - parameter registers
      - a write while busy
      - dropped
    * - register port
      - an access while clk_core logic is in reset
-     - waits without reg_ack and completes after the reset, and a write
-       already applied before the reset is applied again
+     - one that the core answered before the reset can complete within the
+       window given under `Resets`_, a read with the value from before the
+       reset and a write applied again as given there. Any other waits
+       without reg_ack and completes after the reset.
    * - register port
      - an access while clk_reg logic is in reset
      - not taken, and no reg_ack, and one in progress when the reset begins

@@ -118,7 +118,7 @@ Units
    * - jbd_symbol_store
      - symbol bitmaps and directory, the symbol-dictionary procedure, export
    * - jbd_compositor
-     - row-segment shift and combination operator, one segment of
+     - row-segment shift and combination operator, one segment of up to
        SEGMENT_WIDTH pixels a cycle, strip cache
    * - jbd_line_buffers
      - six-buffer ring, roles per region type
@@ -204,7 +204,9 @@ region clears all context banks (every state to index 0 and MPS 0), which takes
 2,048 cycles whatever the template, and runs INITDEC. The decision path marks
 the end of clearing (decode_begin), and LINE_CYCLES measures the first row of
 a generic or refinement region from there. The contexts of a symbol dictionary
-are cleared once and shared by all its bitmaps.
+are cleared once and shared by all its bitmaps. A dictionary stopped by
+SDNUMINSYMS and a text region with SBNUMINSTANCES 0 end without waiting for
+context clearing.
 
 A generic or refinement region decodes its rows in raster order and hands them
 to the page engine as 64-pixel segments, which are combined into the page with
@@ -215,7 +217,9 @@ the symbol rows into the page. The region ends when its last page write has
 been accepted. The rest of its packet is then discarded through its cs_tlast
 beat, and the next region waits for that discard before it takes a byte. An
 error raised while decoding aborts all units within a few cycles, reports the
-code and discards the rest of the packet the same way.
+code and discards the rest of the packet the same way. Up to two page writes
+already in the write port's skid buffer stay offered until the fabric takes
+them, which can be after the error has been reported.
 
 Decision pipeline
 =================
@@ -414,9 +418,11 @@ contexts reach only bank pairs 0 and 3 because the two row terms of the pair
 hash cancel. That leaves 16,000 - 14,436 = 1,564 cycles for gaps in the code
 stream. With drains chosen for only four lanes of two banks, against the pair read
 while choosing, the same line took 15,839 cycles (run r08). The last
-line took 6,484 stalls. The 16,000-cycle limit is therefore
-not guaranteed for all content, because content that keeps one pair busy can
-reach the worst case of the stall bound. This is an open item of the design,
+line took 6,484 stalls. The 16,000-cycle limit is therefore not guaranteed for
+all content. With GBTEMPLATE 1 the pair hash takes only pixels of row y-1 (A1
+included, in its usual place there), so any noisy row under a blank row keeps
+one pair busy and can miss the limit. No line takes more than the worst case
+of the stall bound, about 28,800 cycles. This is an open item of the design,
 listed under `Known weaknesses`_.
 
 A noise line of about one bit a pixel needs 1,800 bytes, or 225 beats.
@@ -610,26 +616,47 @@ all of them have returned.
 Text-region rate
 ----------------
 
-The compositor takes one segment a cycle, but each write-back of the strip
-cache is a page read-modify-write, and the update queue holds 8 of them. The
-rate of one segment a cycle is therefore reached only at low page-memory
-latency. The unit simulation of the page path, with 1,080 segments of glyphs
-40 to 70 pixels wide combined with OR, gives these rates:
+A segment is up to 64 pixels (SEGMENT_WIDTH) of one symbol row, from the
+symbol's left edge. The compositor takes one segment a cycle, but each
+write-back of the strip cache is a page read-modify-write, and the update
+queue holds 8 of them, so the block does not reach one segment a cycle.
+
+`make text-rate` measures the rate at the block's ports. A dictionary of 8
+glyphs 40 to 70 pixels wide and 30 or 60 pixels high (SDTEMPLATE 0) is
+followed by two text regions on the same glyphs, with page operator and
+SBCOMBOP OR, REFCORNER 1, LOGSBSTRIPS 0 and SBDSOFFSET 0, and the glyphs 2 to
+12 pixels apart in lines. The first region has n instances and about 1,080
+segments, the second 3n. The rate is the difference of their segments over
+the difference of their cycles from START to the last accepted page write, so
+the clearing and the final write-back do not count. The page memory answers
+every read after the latency given and takes every request and write at once.
+Over four random placements and glyph sets for each column (RTL of commit
+6cd0fd8):
 
 .. list-table::
    :header-rows: 1
 
    * - Read latency (cycles)
-     - Segments a cycle
+     - Glyphs 30 high, arithmetic
+     - Glyphs 60 high, arithmetic
+     - Glyphs 30 high, SBHUFF 1
    * - 2
-     - 0.94
+     - 0.550 to 0.606
+     - 0.757 to 0.859
+     - 0.643 to 0.699
    * - 20
-     - 0.58
+     - 0.504 to 0.547
+     - 0.476 to 0.516
+     - 0.544 to 0.569
    * - 150 to 200
-     - 0.115
+     - 0.091 to 0.103
+     - 0.085 to 0.105
+     - 0.097 to 0.103
 
-The limit is the page reads, at most the queue depth divided by the read
-latency a cycle. This is a known limitation of the design.
+At long latency the page reads set the rate: at most 8 reads are outstanding,
+and a region takes about 0.43 reads a segment, which gives about 0.105
+segments a cycle at 175 cycles. What holds the rate near 0.6 at 2 cycles has
+not been analysed. This is a known limitation of the design.
 
 Clocks and resets
 =================
@@ -678,13 +705,21 @@ A reset of the core domain alone returns all core registers to their reset
 values, aborts a running region or BIST run, empties the stream FIFO and the
 strip cache, and empties the dictionary store and directory. Page writes not
 yet accepted and modified cache entries are lost. Macro contents are kept but
-are not relied on. The clk_reg side keeps running, and a register access made
-during the reset waits and completes after it.
+are not relied on. The clk_reg side keeps running. The register bridge's
+acknowledge and its answer on the core side take no core reset, so an access
+that the core answered before the reset can still complete during it, with the
+answer that it was given. A write whose acknowledge is high while the core is
+in reset, or was high in the two cycles before, is marked and applied again as
+soon as the core leaves reset, ahead of any later request. Any other register
+access waits and completes after the reset.
 
 A reset of the register domain alone returns the clk_reg half of the bridge to
-idle and holds reg_ack and the interrupts low. Decoding, BIST and the
-registers of the core domain continue unchanged. What each reset does at the
-ports is given in *logbook-jbd interface*, Resets.
+idle and holds reg_ack and the interrupts low. The bridge's mark of a write
+waiting to be applied again takes the same input through a synchronizer of
+three flops of its own on clk_core (u_reg_port_reset_sync) and is cleared, so
+clk_core must run while rst_reg_n is low. Decoding, BIST and the registers of
+the core domain continue unchanged. What each reset does at the ports is
+given in *logbook-jbd interface*, Resets.
 
 Crossings between the domains go through jbd_sync: the register request and
 acknowledge as a four-phase handshake whose address and data stay stable while
@@ -899,8 +934,8 @@ Known weaknesses
 These are open items of the design as built:
 
 - The 16,000-cycle line limit holds for the measured content but not for all
-  content, because a line that keeps one bank pair busy reaches the worst
-  case of the `Stall bound`_.
+  content, because a line that keeps one bank pair busy, such as a noisy row
+  under a blank row with GBTEMPLATE 1, can approach the `Stall bound`_.
 - A text region reaches one segment a cycle only at low page-memory latency
   (`Text-region rate`_).
 - The planned size is 2.7 times the first estimate of 50,000 cells (`Cells`_).

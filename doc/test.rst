@@ -15,7 +15,7 @@ Scan
 Chains
 ------
 
-Every flop of the block is a mux-D scan flop (SDFH) except the eight reset
+Every flop of the block is a mux-D scan flop (SDFH) except the reset
 synchronizer stages. In run r22 that is 15,602 flops, stitched by placement
 into 12 chains from scan_in[i] to scan_out[i]. Every chain begins and ends on
 clk_core, the clock that times the scan ports. The 87 flops of clk_reg sit in
@@ -99,7 +99,7 @@ Shift and capture
      - 100 MHz (10 ns period), rising with clk_core
      - capture pulse
 
-Loading every chain takes 1,267 shift cycles, which is 12.67 us at 100 MHz.
+Loading every chain takes 1,301 shift cycles, which is 13.01 us at 100 MHz.
 The shift constraints leave 4.0 ns of each 10 ns period outside the block on
 scan_in and scan_out, counted from the mean clock arrival at the scan port
 registers.
@@ -133,6 +133,9 @@ synchronizer keeps a plain flop with nothing in front of its first stage.
    * - u_reg_reset_sync/stage[0] to [2]
      - clk_reg
      - reset of the register domain
+   * - u_reg_port_reset_sync/stage[0] to [2]
+     - clk_core
+     - clear of the register bridge's replay mark, from rst_reg_n
 
 Memory BIST
 ===========

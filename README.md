@@ -200,10 +200,14 @@ signoff/pending lists each miss with its figure. In short:
   is the measured 133,072 cells, 2.7 times the first estimate of 50,000. It
   is within the size check's 1.5 times the ceiling of 100,000.
 - The 16,000-cycle line limit holds for the measured content (14,436 cycles)
-  but not for content built to keep one context bank pair busy (logbook-jbd
+  but not for all content. Content that keeps one context bank pair busy, for
+  example any noisy row under a blank row with GBTEMPLATE 1, can miss it, and
+  the stall bound allows up to about 28,800 cycles (logbook-jbd
   specification, Stall bound).
-- Text-region speed falls with page-memory latency, to 0.58 segments a cycle
-  at 20 cycles of read latency (logbook-jbd specification, Text-region rate).
+- Text regions do not reach one row segment a cycle. At the ports the block
+  gives 0.55 to 0.86 segments a cycle at 2 cycles of page-read latency, 0.48
+  to 0.57 at 20 and 0.085 to 0.105 at 150 to 200 (`make text-rate`, RTL of
+  commit 6cd0fd8; logbook-jbd specification, Text-region rate).
 - CI takes 17 to 22 minutes on this machine (commit e85df9c: 1,128 s;
   commit 2def2c0: 1,330 s while the release run's sign-off ran beside it),
   about the aim of 20; it took 38 minutes on earlier machines.
