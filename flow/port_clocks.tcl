@@ -101,8 +101,10 @@ proc jbd_clock_domain_net {net} {
 }
 
 # Move each port register still later than the target to the nearest leaf
-# net of its own clock domain that is early enough, within reach (um).
-proc jbd_rehome_port_registers {target reach tag} {
+# net of its own clock domain that is early enough, within reach (um). A leaf
+# takes at most max_moves of them and only while it drives fewer than
+# max_sinks pins, since each move loads it and makes all its registers later.
+proc jbd_rehome_port_registers {target reach max_moves max_sinks tag} {
     set block [ord::get_db_block]
     set mean [jbd_register_clock_mean]
     set leaves {}
@@ -120,6 +122,7 @@ proc jbd_rehome_port_registers {target reach tag} {
         }
     }
     set moved 0
+    set moves {}
     foreach pin [jbd_port_register_pins] {
         set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
         if {$offset <= $target} {
@@ -139,6 +142,13 @@ proc jbd_rehome_port_registers {target reach tag} {
             if {$leaf_arrival - $mean > $target - 15.0} {
                 continue
             }
+            set leaf_name [$leaf_net getName]
+            if {[dict exists $moves $leaf_name] && [dict get $moves $leaf_name] >= $max_moves} {
+                continue
+            }
+            if {[llength [$leaf_net getITerms]] > $max_sinks} {
+                continue
+            }
             set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
             if {$distance < $best_distance} {
                 set best $leaf_net
@@ -151,6 +161,7 @@ proc jbd_rehome_port_registers {target reach tag} {
         }
         $iterm disconnect
         $iterm connect $best
+        dict incr moves [$best getName]
         puts [format "%s: %s %+.1f ps, moved from %s to %s, %.1f um away" $tag [get_full_name $pin] $offset \
             [$net getName] [$best getName] [ord::dbu_to_microns $best_distance]]
         incr moved

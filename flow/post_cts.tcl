@@ -139,7 +139,7 @@ jbd_advance_port_clocks $port_target 4 3 "Port clocks"
 detailed_placement
 estimate_parasitics -placement
 foreach reach {40 90} {
-    jbd_rehome_port_registers [expr {$port_target + 10}] $reach "Port clocks"
+    jbd_rehome_port_registers [expr {$port_target + 10}] $reach 2 $::env(JBD_ECO_PORT_CLOCK_SINKS) "Port clocks"
     estimate_parasitics -placement
 }
 jbd_advance_port_clocks $port_target 0 3 "Port clocks"

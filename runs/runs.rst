@@ -282,3 +282,20 @@ loaded and propagated clocks.
        reroute; worst port register 44.8 ps from the mean at FF (r24: 57.0)
      - 151,362 cells, 62,870 um2 (55%)
      - r25_port_register_chains.rst
+   * - r26
+     - the whole flow from synthesis on the repaired RTL (commit 6cd0fd8),
+       stopped in the timing ECO's reroute; the tree stage had moved 254
+       page-port registers onto two leaves
+     - -67.4 after the tree's repair; -106.3 after the global-route
+       repair; -127.1 on the router's database, extracted; -62.1 after the
+       ECO's repair
+     - -2.76 after the global-route repair; -10.36 on the router's
+       database; -0.90 after the ECO's repair
+     - -158.9 after the tree's repair; -232.2 after the global-route
+       repair (890 buffers); -255.1 on the router's database; -15.8 after
+       the ECO's repair
+     - none (19.10% of M2 to M7)
+     - router 2 after 8 passes; port registers up to +252.6 ps from the
+       mean, 304 beyond 42 ps
+     - 134,410 cells at synthesis
+     - r26_repaired_rtl_port_leaves.rst

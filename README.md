@@ -10,79 +10,66 @@ colorant plane.
 
 ![Routed layout](runs/images/jbd_routed.png)
 
-The picture is the final layout of the frozen RTL (run r25, `make flow-image FLOW_IMAGE_STAGE=6_final`): context banks
-in the south band with their drain and port registers in the channels between
-them, auxiliary banks in the centre, line buffers and symbol store in the
-north under the page port; M2 to M7 signal wires over the standard-cell area.
+The picture is the final layout of run r25 (`make flow-image
+FLOW_IMAGE_STAGE=6_final`), made from the RTL before the repairs of commit
+6cd0fd8: context banks in the south band with their drain and port registers
+in the channels between them, auxiliary banks in the centre, line buffers and
+symbol store in the north under the page port; M2 to M7 signal wires over the
+standard-cell area.
 
-**The block is not signed off, by one item.** Release 1.0 is commit 2def2c0.
-Its release run r24 (runs/r24_final_eco_release.rst), `make signoff
-SIGNOFF_ARGS=--record` in a clean clone with an empty HOME over a build
-folder whose stages were all reused by digest, gave `SIGNOFF FAIL`
-(`SIGNOFF OPEN`: 27 checks pass, clocks is open, and lock, frozen, antenna, levels, faults and record do not apply). Every check passes but the clocks check: at FF one page-port
-register, u_page_engine read_data_valid, receives its clock 57.0 ps after
-the registers' mean, where the specification's limits allow 55.6 ps (5% of
-the period); it is 51.9 ps at SS and 54.4 ps at TT. Setup, hold, slew,
-routing, the deck's DRC, LVS, IR drop and power pass at SS, TT and FF in
-func, shift and bist.
+**The block is not signed off, and the current RTL has no layout yet.**
+Commit 6cd0fd8 mends two faults found at the ports after the layout: the
+SLTP bit of a refinement region with GRTEMPLATE 1 and TPGRON was decoded in
+the context of reference pixel (x+1, y) instead of (x, y), and a register
+write acknowledged just after rst_core_n fell could be lost. Each has a
+testbench run that fails before the mend (refinement_typical, reset_access).
+Run r26, the whole flow on that RTL, was stopped in the timing ECO
+(runs/r26_repaired_rtl_port_leaves.rst): the tree stage had moved 254
+page-port registers onto two clock leaves, and 304 of them were more than 42
+ps from the registers' mean on the extracted wires, against the 55.6 ps that
+the sign-off allows. flow/port_clocks.tcl now caps those moves, but a trial
+of the tree stage on r26's placement still left the worst port register 66.6
+ps late on the placement estimate, so the tree must bring the page port's
+registers nearer the mean before the next run goes on from the tree stage.
 
-Run r24 added the final ECO (flow/eco_final.tcl) after the route stage of
-r23, whose sign-off had left FF hold at -4.8 ps, four pins over the slew
-limit, one M3 corner spacing and two M8.S.5 markers. On the routed
-database it changes threshold flavours only (11 cells), joins two M8 strap
-ends to the stack pads beside them and lengthens one M3 wire by 18 nm,
-so no wire needs the router again. The late port register needs a nearer
-clock leaf, which only the clock tree stage can give it.
-
-Run r25 (runs/r25_port_register_chains.rst) is the whole flow again, from
-synthesis, on a new machine; it repeats r23 up to the detailed route. Its
-timing ECO on the extracted router database now gives the late page-port
-registers a nearer clock (flow/port_leaf.tcl): a register more than 42 ps
-from the mean at either corner moves to a leaf net within 30 um whose
-registers sit near the mean, or else gets a chain of two clock buffers from
-two levels up the tree. read_data_valid (+61.2 ps at FF on that database)
-got such a chain. After the reroute and the final ECO the flow's own
-timing on the extraction gives: the worst port register 44.8 ps from the
-mean at FF, setup +5.1 ps at SS, hold +4.1 ps at SS and +1.0 ps at FF, no
-pin over the slew limit. The views in views/ are rebuilt from r25's final
-database (commit 75f5456). The whole sign-off of r25, `make signoff
-SIGNOFF_ARGS=--record` in a clean clone of 75f5456, was started beside
-this commit. By the time of this commit 24 checks had passed, and every
-item of the clocks check (the port registers within the limit at SS, TT
-and FF); the clocks check failed only on its stale pending row jbd:clocks,
-which is now removed, and routing, goals, levels, faults and record had not
-yet reported. Its verdict is therefore not in this commit, nor its
-runs/signoff.csv, and until they are recorded the sign-off figures below
-are r24's.
+Until that run is signed off, the views in views/, the picture and the
+layout and sign-off figures below belong to the RTL before the repairs
+(commit 008fa5e). Release 1.0 (commit 2def2c0, run r24) gave `SIGNOFF OPEN`
+with one open item, a page-port register clocked 57.0 ps from the mean at
+FF. Run r25 brought that to 44.8 ps, and its sign-off (commit 75f5456)
+failed only on the pending row of that item, which had become stale and is
+now removed. Every other check passed or did not apply (lock, frozen and
+antenna).
 
 ## Targets and results
 
 | Target | Requirement | Result | Source |
 |---|---|---|---|
-| Function | every supported segment decodes as T.88 | 10 of 10 bench runs pass | `make bench`, r08 |
+| Function | every supported segment decodes as T.88 | 12 of 12 bench runs pass (16 items), refinement_typical and reset_access among them | `make bench`, commit 6cd0fd8 |
 | Line cycles | at most 16,000 per 14,400-pixel line | 14,436 (workload run); not guaranteed for content that keeps one context bank pair busy | bench workload, r08 |
 | Memory BIST | March C- on 24 macros within 45,000 cycles, flags readable | 20,490 cycles, all 24 flags clear | bench bist, r08 |
 | Coverage | 90% of lines and branches | lines 96.2%, branches 94.6% | `make coverage`, r08 |
 | Mutants | 85% of 30, 70% of 20 in control | 93.3% and 90%; 4 survivors that change no output | `make mutants`, r08 |
 | Cells | planned size 133,072 (first estimate about 50,000) | 133,072 with the synthesis that keeps register names (r13, CI of commit f44506a); 128,679 at synthesis of the frozen RTL before it (r08) | r13, `scripts/count_units.py` |
 | Placed timing | func WNS no worse than -56 ps at SS with OCV, 33 ps uncertainty, ideal clocks | func -39.2 ps (TNS -1.38 ns), bist -22.0 ps, shift met | r08 |
-| Core clock | 900 MHz at SS and FF with OCV in func, bist and shift | met, sign-off of r24: setup +4.9 ps at SS in func and bist and hold +1.2 ps at FF in func and shift, +4.3 ps at SS, +6.3 ps at TT (worst of every mode and corner); the flow's own extraction agrees: setup +4.9 ps at SS, hold +4.3 ps at SS and +1.2 ps at FF. r23 before the final ECO: hold -4.8 ps at FF (7 endpoints); r22: setup -49.0 ps; r12: setup -95.5 ps | `signoff`, r24 |
+| Core clock | 900 MHz at SS and FF with OCV in func, bist and shift | current RTL: not judged (r26 stopped with setup -62.1 ps and hold -15.8 ps before its reroute). RTL before the repairs: met, sign-off of r24: setup +4.9 ps at SS in func and bist and hold +1.2 ps at FF in func and shift, +4.3 ps at SS, +6.3 ps at TT (worst of every mode and corner); the flow's own extraction agrees: setup +4.9 ps at SS, hold +4.3 ps at SS and +1.2 ps at FF. r23 before the final ECO: hold -4.8 ps at FF (7 endpoints); r22: setup -49.0 ps; r12: setup -95.5 ps | `signoff`, r24; r26 |
 | Register clock and crossings | 250 MHz; crossings bounded at 1.111 ns, each with a listed scheme | met at placement (r05); the crossings and structure checks pass on the placed frozen RTL | `signoff run --only crossings,structure`, r08 database |
-| Clock tree | macros joined to the register tree, trunk designed for the die; port registers within 5% of the period of the mean | BUFx12f with clock wires on M5, a buffer chain for each macro and the page-port registers' clocks brought forward; r24 routed and extracted: clk_core registers 372.2 to 528.7 ps at SS (mean 435.6, skew 156.5 ps), 239.6 to 370.7 ps at FF, macros mean 465.6 ps at SS, clk_reg 84.0 to 98.6 ps. Port registers: within 55.6 ps of the mean at SS (51.9 ps) and TT (54.4 ps), 57.0 ps at FF on u_page_engine read_data_valid, the one open check (r22: 118.7 ps at SS) | `make clock-report` and `signoff`, r24 |
+| Clock tree | macros joined to the register tree, trunk designed for the die; port registers within 5% of the period of the mean | current RTL: port registers up to +252.6 ps from the mean on r26's extracted router database, 304 beyond 42 ps (the tree stage's moves, now capped). RTL before the repairs: BUFx12f with clock wires on M5, a buffer chain for each macro and the page-port registers' clocks brought forward; r24 routed and extracted: clk_core registers 372.2 to 528.7 ps at SS (mean 435.6, skew 156.5 ps), 239.6 to 370.7 ps at FF, macros mean 465.6 ps at SS, clk_reg 84.0 to 98.6 ps. Port registers: within 55.6 ps of the mean at SS (51.9 ps) and TT (54.4 ps), 57.0 ps at FF on u_page_engine read_data_valid, r25's flow 44.8 ps at FF, every clocks item of its sign-off passing (r22: 118.7 ps at SS) | `make clock-report` and `signoff`, r24 and r25; r26 |
 | Outline | die fixed at RTL freeze, 116,100 to 116,250 um2, 53% starting utilization | die 311.478 x 372.974 um (116,172 um2), aspect 1.197, 53.51% at global placement (CI of commit 1f54d0a, r15); r08 to r12 have 310.265 x 371.518 um | `scripts/check_floorplan.tcl`, CI |
 | Pin sides | page port north, code stream west, register port and interrupts south | as planned | `scripts/check_floorplan.tcl`, CI |
 | Scan | 12 chains within 2% of their mean | 12 chains of 1,300 and 1,301 flops, 0.06% off the mean, in the final database; every chain shifts in the final netlist (r24) | `make own-checks`, r24 |
 | Vt mix | SLVT at most 32% of cells | 15.09% in the final database | `scripts/check_vt_mix.tcl`, r24 |
 | Routing | no overflow, signals on M2 to M7 | global route without overflow (19.81% used), detailed route and the ECO's reroute converged to 0 violations after 8 passes each (r23); r24: the sign-off's routing check, the deck's DRC (244 of 1,216 windows) and lvs pass | `signoff`, r24 |
-| Power | mesh on M8 and M9, IR drop within 2% | mesh on M8 and M9 with two-cut via stacks; the sign-off's power check passes, 134.6 mW at TT on the workload with the macros at the specification's estimates; its ir check passes, VDD 9.65 mV (1.38%), VSS 6.78 mV (0.97%) | `signoff`, r24 |
-| Sign-off | SIGNOFF PASS in func, shift and bist at SS, TT and FF | not signed off: `SIGNOFF OPEN`, 27 checks pass, clocks open (one port register 1.5 ps over at FF) | release run r24, commit 2def2c0 |
+| Power | mesh on M8 and M9, IR drop within 2% at SS (12.6 mV at 0.63 V) | mesh on M8 and M9 with two-cut via stacks; r25's sign-off computed the drop at TT only: VDD 11.0 mV (1.75% of 0.63 V), VSS 6.90 mV (1.10%); not yet computed at SS, where the specification's limits now put it | `signoff`, r25 (RTL before the repairs) |
+| Sign-off | SIGNOFF PASS in func, shift and bist at SS, TT and FF | not signed off: no layout of the current RTL (r26 stopped in the timing ECO); RTL before the repairs: r24 `SIGNOFF OPEN` (clocks), r25 failed only on a stale pending row | r26; r24, commit 2def2c0; r25, commit 75f5456 |
 
-The figures come from the frozen RTL, commit 62f0de7. Rows that name r24
-come from the release run of commit 2def2c0 (runs/r24_final_eco_release.rst),
-whose layout is r23's flow (runs/r23_patches_and_flavours.rst) with the
-final ECO after it; rows that name r08 or r13 come from the flow of their
-time through placement or synthesis, and r05 or r07 from the trial netlist
-of commit 059de2d. runs/runs.rst lists every run and its record.
+Rows that name r24 or r25 come from the layout of the RTL before the
+repairs (commit 008fa5e and earlier): r24 is the release run of commit
+2def2c0 (runs/r24_final_eco_release.rst) on r23's flow, r25 the whole flow
+again (runs/r25_port_register_chains.rst). Rows that name r08 or r13 come
+from the flow of their time through placement or synthesis, and r05 or r07
+from the trial netlist of commit 059de2d. runs/runs.rst lists every run and
+its record.
 
 ## Using the repository
 
@@ -96,6 +83,7 @@ with OpenROAD and Yosys, Verilator, Icarus Verilog and Python 3. Only a
 | `make -j 2 ci` | the test command: lint, model self-test, script self-test, bench, mutants, coverage, the flow through global placement with its gates, early sign-off and the Vt check |
 | `make bench`, `make coverage`, `make mutants` | the function checks through `signoff run --only` |
 | `make cases` | regenerates tests/cases from the reference model |
+| `make text-rate` | the text-region rate at the ports at 2, 20 and 150 to 200 cycles of page-read latency, each page checked (scripts/text_rate.py) |
 | `make flow-place`, `make flow-cts`, `make flow-grt`, `make flow-droute`, `make flow-route`, `make flow-eco-final`, `make flow-finish` | the implementation flow into build/flow, stage by stage; `flow-droute` is the detailed route, `flow-route` the timing ECO on its database (flow/eco.tcl gives late page-port registers a nearer clock with flow/port_leaf.tcl and repairs, flow/eco_route.tcl reroutes in a process of its own, flow/eco_vt.tcl then swaps threshold flavours only; off with `JBD_ECO=0`) and the fillers, `flow-eco-final` the final ECO on that database (flow/eco_final.tcl: threshold flavours for slew, hold and port-register clocks, M8 fill at supply strap ends, listed wire edits checked by the router's rule checker), `flow-finish` the GDS |
 | `make flow-adopt ADOPT_STAGES=...` | stamps the results of stages that a run of the same inputs made before the stamps existed, so that later runs reuse them |
 | `make handoff` | the flow up to date (`make flow-finish`, stages reused by digest), then the hand-off views of the final database into build/handoff: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlists, mode SDCs |
@@ -129,7 +117,7 @@ counts as a mismatch.
 | signoff/ | the sign-off configuration, the specification's limits and the pending list |
 | doc/ | specification, interface, integration notes, test guide, design review |
 | runs/ | the runs table, run records and the layout picture |
-| views/ | the LEF abstract and the Liberty timing models at SS, TT and FF, generated by `make handoff`: the Liberty models from run r25's final database (commit 75f5456), the LEF from r23's (commit 52a963d; r24 and r25 built it byte for byte the same); the sign-off's rebuilt check compares them in every `make signoff`. Release 1.0 (commit 2def2c0) holds r23's Liberty models |
+| views/ | the LEF abstract and the Liberty timing models at SS, TT and FF, generated by `make handoff`: the Liberty models from run r25's final database (commit 75f5456), the LEF from r23's (commit 52a963d; r24 and r25 built it byte for byte the same); they belong to the RTL before the repairs of commit 6cd0fd8, so the sign-off's rebuilt check, which compares them in every `make signoff`, fails until a run of the current RTL renews them. Release 1.0 (commit 2def2c0) holds r23's Liberty models |
 
 ## Own checks
 
@@ -158,35 +146,35 @@ no partition whose views could differ from the flat netlist.
 ## RTL freeze
 
 The RTL is frozen at commit 62f0de7 (logbook-jbd specification, RTL freeze).
-After freeze an RTL change needs a reason from a report, a review or a
-failing test. The outline is fixed at a die of 311.478 x 372.974 um (116,172
-um2; core 2.052, 2.160 to 309.474, 370.710 um, aspect 1.197), the 53%
-starting utilization of the synthesis that keeps every register's RTL name
-(commit 6537dbb, r13). The flow takes it as coordinates, and
-`scripts/check_floorplan.tcl` holds the database to them (53.51% at global
-placement in CI). Runs r08 to r12 have the smaller outline of 310.265 x
-371.518 um that 53% gave before the names were kept.
+Commit 6cd0fd8 changes it after freeze to mend two faults, each shown by a
+testbench run that fails before the mend. After freeze an RTL change needs a
+reason from a report, a review or a failing test. The outline is fixed at a
+die of 311.478 x 372.974 um (116,172 um2; core 2.052, 2.160 to 309.474,
+370.710 um, aspect 1.197), the 53% starting utilization of the synthesis that
+keeps every register's RTL name (commit 6537dbb, r13). The flow takes it as
+coordinates, and `scripts/check_floorplan.tcl` holds the database to them
+(53.51% at global placement in CI). Runs r08 to r12 have the smaller outline
+of 310.265 x 371.518 um that 53% gave before the names were kept.
 
 ## Open items
 
 signoff/pending lists each miss with its figure. In short:
 
-- Port-register clock at FF (the one failing check of release 1.0):
-  u_page_engine read_data_valid is 57.0 ps after the clk_core registers'
-  mean at FF in r24, against 55.6 ps. Run r25's timing ECO gives such
-  registers a nearer clock on the extracted wires (flow/port_leaf.tcl), and
-  the flow's own figure for r25 is 44.8 ps at FF, and r25's sign-off
-  passes every item of its clocks check (its pending row is removed). The
-  whole verdict of r25 is not yet recorded. The tree stage itself (flow/port_clocks.tcl) still judges
-  the port registers at SS on the placement estimate only, and 22 port
-  registers between 42 and 46 ps at FF were left where they were in r25,
-  since the chains on their tap net were capped at three.
-- The final ECO's wire edit (flow/eco_final.tcl) is written for r23's
-  route database; r25's reroute left that wire where it was, so the edit
-  applied. A route that moves it reports the edit as not applied, and the
-  sign-off's routing and drc checks show what is left. The flow has no incremental reroute of a few nets: the
-  router in a new process reroutes the whole die (r23: 46.5 min, 40.4 GB),
-  which is why the final fixes are flavours and metal only.
+- The current RTL has no layout, views or sign-off yet (r26 was stopped in
+  the timing ECO). The page-port registers' clocks are the item that stopped
+  it. The tree stage judges them at SS on the placement estimate only, and
+  the timing ECO can give at most three chains to a tap net, so a tree that
+  leaves hundreds of them late, as r26's did, is not mended later.
+- The wire edit that the final ECO made on the r23 to r25 layout (one M3
+  wire of net4539) is kept in eco/r25/wire_edits.tcl. It ran inside
+  flow/eco_final.tcl at commit 008fa5e, and the current flow does not run
+  it. The flow has no incremental reroute of a few nets: the router in a
+  new process reroutes the whole die (r23: 46.5 min, 40.4 GB), which is why
+  the final fixes are flavours and metal only.
+- The read data's stability across a core reset rests on the bridge's
+  structure (the answer is loaded only with the acknowledge's rise and never
+  while it is high). The testbench has no delays, so it cannot show a
+  sampling hazard, and reset_access checks only the values that reads return.
 - The M8 strap ends at macro halos sit 75 nm from same-net stack pads
   (M8.S.5 wants 80 nm from the strap's 80 nm end edge); the final ECO joins
   them, but flow/pdn.tcl still makes them.
