@@ -104,7 +104,34 @@ registers 45 to 67 ps late on the placement estimate, where r25's left them
 at most 38.9 ps late, and r25's registers came out up to 61.2 ps late on
 extracted wires. A tree that brings the north edge's port registers to the
 mean, rather than moving them one by one afterwards, is still to be built.
-The trial did not go on past the tree stage.
+Run r27 then redid the tree stage and global route with the cap on r26's
+placement in the project's own build folder (``make flow-grt
+FLOW_CORES=12``, commit 9f75fa7, 22.1 and 32.0 min):
+
+.. list-table::
+   :header-rows: 1
+
+   * - After
+     - r26 setup
+     - r27 setup
+     - r26 hold
+     - r27 hold
+   * - the tree's repair
+     - -67.4 ps
+     - -68.1 ps
+     - -158.9 ps
+     - -53.7 ps
+   * - the global-route repair
+     - -106.3 ps
+     - -20.8 ps (TNS -1.33 ns)
+     - -232.2 ps (890 buffers)
+     - -53.4 ps (4 buffers, RSZ-0064)
+
+Global route used 19.19% of the capacity, without overflow. r27's worst hold
+endpoint is u_read_request out_data[9], the latest port register, so the
+hold left is the port registers' late clock against their input budgets. r25
+had -11.1 ps of setup and -12.7 ps of hold at the same point. r27 did not go
+on to the detailed route.
 
 Not run
 -------

@@ -299,3 +299,14 @@ loaded and propagated clocks.
        mean, 304 beyond 42 ps
      - 134,410 cells at synthesis
      - r26_repaired_rtl_port_leaves.rst
+   * - r27
+     - the tree stage and global route again on r26's placement, with the
+       tree's port-register moves capped per leaf (commit 9f75fa7)
+     - -68.1 after the tree's repair; -20.8 after the global-route repair
+     - -1.33 after the global-route repair
+     - -53.7 after the tree's repair; -53.4 after the global-route repair
+       (port register out_data[9])
+     - none (19.19% of M2 to M7)
+     - n/a
+     - as r26
+     - r26_repaired_rtl_port_leaves.rst

@@ -27,10 +27,12 @@ Run r26, the whole flow on that RTL, was stopped in the timing ECO
 (runs/r26_repaired_rtl_port_leaves.rst): the tree stage had moved 254
 page-port registers onto two clock leaves, and 304 of them were more than 42
 ps from the registers' mean on the extracted wires, against the 55.6 ps that
-the sign-off allows. flow/port_clocks.tcl now caps those moves, but a trial
-of the tree stage on r26's placement still left the worst port register 66.6
-ps late on the placement estimate, so the tree must bring the page port's
-registers nearer the mean before the next run goes on from the tree stage.
+the sign-off allows. flow/port_clocks.tcl now caps those moves. Run r27
+redid the tree and global route with the cap on r26's placement: setup went
+from -106.3 to -20.8 ps and hold from -232.2 to -53.4 ps at global route,
+but the worst port register stayed 66.6 ps late on the placement estimate,
+and the hold left is on its input. The tree must bring the page port's
+registers nearer the mean before the next run goes on to routing.
 
 Until that run is signed off, the views in views/, the picture and the
 layout and sign-off figures below belong to the RTL before the repairs
@@ -196,9 +198,10 @@ signoff/pending lists each miss with its figure. In short:
   gives 0.55 to 0.86 segments a cycle at 2 cycles of page-read latency, 0.48
   to 0.57 at 20 and 0.085 to 0.105 at 150 to 200 (`make text-rate`, RTL of
   commit 6cd0fd8; logbook-jbd specification, Text-region rate).
-- CI takes 17 to 22 minutes on this machine (commit e85df9c: 1,128 s;
-  commit 2def2c0: 1,330 s while the release run's sign-off ran beside it),
-  about the aim of 20; it took 38 minutes on earlier machines.
+- CI takes 17 to 22 minutes on this machine (commit 97873ca: 1,223 s; commit
+  e85df9c: 1,128 s; commit 2def2c0: 1,330 s while the release run's sign-off
+  ran beside it), about the aim of 20; it took 38 minutes on earlier
+  machines.
 - Four mutants survive, and none can change an output: a stuck write enable on
   line buffer 2 (the strip cache's tag lookups read the old word, and the
   entry is rewritten in the next cycle); an inverted address bit of line
