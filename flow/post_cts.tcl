@@ -130,11 +130,15 @@ set clock_tree_built 1
 source $::env(JBD_SDC)
 estimate_parasitics -placement
 
-# Bring the port registers' clocks towards the registers' mean: speed up the
-# buffers above the late ones, then move those still late to an early leaf
-# close by, first within 40 um and then within 90 um.
+# Bring the port registers' clocks towards the registers' mean: give the
+# late ones' leaf buffers their own branch from higher in the tree, speed up
+# the buffers above those still late, then move those still late to an
+# early leaf close by, first within 40 um and then within 90 um.
 source $::env(JBD_FLOW)/port_clocks.tcl
 set port_target $::env(JBD_PORT_CLOCK_TARGET)
+jbd_redrive_port_leaves $port_target 0 10 35 4 4 "Port branches"
+detailed_placement
+estimate_parasitics -placement
 jbd_advance_port_clocks $port_target 4 3 "Port clocks"
 detailed_placement
 estimate_parasitics -placement
