@@ -310,3 +310,20 @@ loaded and propagated clocks.
      - n/a
      - as r26
      - r26_repaired_rtl_port_leaves.rst
+   * - r28
+     - the flow from the tree stage on r26's placement (commit 3936fbe): the
+       port registers' late leaves on branches of their own
+     - -67.4 after the tree's repair; -23.3 after the global-route repair;
+       -53.9 on the router's database, extracted; +7.7 after the ECO's
+       repair; -24.5 after the reroute; -11.3 after the flavour ECO and in
+       the final database
+     - -0.30 after the global-route repair; -2.03 on the router's database;
+       -0.58 after the reroute; -0.20 final
+     - +7.4 after the tree's repair; +10.0 after the global-route repair;
+       -22.8 on the router's database; +5.7 at SS and +2.0 at FF final
+     - none (19.13% of M2 to M7)
+     - router 0 after 8 passes, reroute 0; port registers within 25.4 ps
+       of the mean at FF; 22 clock-leaf inputs over the 320 ps slew limit
+       at SS
+     - 153,215 cells, 62,832 um2 with taps and macros
+     - r28_port_branches.rst

@@ -10,37 +10,43 @@ colorant plane.
 
 ![Routed layout](runs/images/jbd_routed.png)
 
-The picture is the final layout of run r25 (`make flow-image
-FLOW_IMAGE_STAGE=6_final`), made from the RTL before the repairs of commit
-6cd0fd8: context banks in the south band with their drain and port registers
-in the channels between them, auxiliary banks in the centre, line buffers and
-symbol store in the north under the page port; M2 to M7 signal wires over the
-standard-cell area.
+The picture is the final layout of run r28 (`make flow-image
+FLOW_IMAGE_STAGE=6_final`) on the RTL of commit 6cd0fd8, which is not yet
+signed off: context banks in the south band with their drain and port
+registers in the channels between them, auxiliary banks in the centre, line
+buffers and symbol store in the north under the page port; M2 to M7 signal
+wires over the standard-cell area.
 
-**The block is not signed off, and the current RTL has no layout yet.**
-Commit 6cd0fd8 mends two faults found at the ports after the layout: the
-SLTP bit of a refinement region with GRTEMPLATE 1 and TPGRON was decoded in
-the context of reference pixel (x+1, y) instead of (x, y), and a register
-write acknowledged just after rst_core_n fell could be lost. Each has a
-testbench run that fails before the mend (refinement_typical, reset_access).
-Run r26, the whole flow on that RTL, was stopped in the timing ECO
-(runs/r26_repaired_rtl_port_leaves.rst): the tree stage had moved 254
-page-port registers onto two clock leaves, and 304 of them were more than 42
-ps from the registers' mean on the extracted wires, against the 55.6 ps that
-the sign-off allows. flow/port_clocks.tcl now caps those moves. Run r27
-redid the tree and global route with the cap on r26's placement: setup went
-from -106.3 to -20.8 ps and hold from -232.2 to -53.4 ps at global route,
-but the worst port register stayed 66.6 ps late on the placement estimate,
-and the hold left is on its input. The tree must bring the page port's
-registers nearer the mean before the next run goes on to routing.
+**The block is not signed off.** Commit 6cd0fd8 mends two faults found at
+the ports after the layout: the SLTP bit of a refinement region with
+GRTEMPLATE 1 and TPGRON was decoded in the context of reference pixel
+(x+1, y) instead of (x, y), and a register write acknowledged just after
+rst_core_n fell could be lost. Each has a testbench run that fails before
+the mend (refinement_typical, reset_access).
 
-Until that run is signed off, the views in views/, the picture and the
-layout and sign-off figures below belong to the RTL before the repairs
-(commit 008fa5e). Release 1.0 (commit 2def2c0, run r24) gave `SIGNOFF OPEN`
-with one open item, a page-port register clocked 57.0 ps from the mean at
-FF. Run r25 brought that to 44.8 ps, and its sign-off (commit 75f5456)
-failed only on the pending row of that item, which had become stale and is
-now removed. Every other check passed or did not apply (lock, frozen and
+Run r28 (runs/r28_port_branches.rst) laid that RTL out to the GDS. Its tree
+stage gives the page port's late clock leaves a last branch of their own
+from higher in the tree (flow/port_clocks.tcl), which brought the 395
+port registers from up to +66.6 ps (r27) to within -18.9 to +15.0 ps of the
+clk_core registers' mean on the placement estimate, +27.5 ps on the
+extracted router database and 25.4 ps at FF after the final ECO, against
+the 55.6 ps that the sign-off allows (r26, without it: +252.6 ps). Its
+final database has two misses that the flow's final ECO cannot mend, so no
+whole sign-off has been run on it:
+
+- setup -11.3 ps at SS (TNS -200.4 ps) on an all-SLVT path across the die
+  from u_mq_decoder to u_refine_context;
+- 22 clock-leaf buffer inputs over the 320 ps slew limit at SS (worst
+  384.0 ps), on two level-6 clock nets that drive 14 and 15 leaf buffers
+  over up to 127 um without a wire buffer.
+
+Both need a new run from the tree stage. The layout and sign-off figures
+below that name r24 or r25 belong to the RTL before the repairs (commit
+008fa5e). Release 1.0 (commit 2def2c0, run r24) gave `SIGNOFF OPEN` with
+one open item, a page-port register clocked 57.0 ps from the mean at FF.
+Run r25 brought that to 44.8 ps, and its sign-off (commit 75f5456) failed
+only on the pending row of that item, which had become stale and is now
+removed. Every other check passed or did not apply (lock, frozen and
 antenna).
 
 ## Targets and results
@@ -54,16 +60,16 @@ antenna).
 | Mutants | 85% of 30, 70% of 20 in control | 93.3% and 90%; 4 survivors that change no output | `make mutants`, r08 |
 | Cells | planned size 133,072 (first estimate about 50,000) | 133,072 with the synthesis that keeps register names (r13, CI of commit f44506a); 128,679 at synthesis of the frozen RTL before it (r08) | r13, `scripts/count_units.py` |
 | Placed timing | func WNS no worse than -56 ps at SS with OCV, 33 ps uncertainty, ideal clocks | func -39.2 ps (TNS -1.38 ns), bist -22.0 ps, shift met | r08 |
-| Core clock | 900 MHz at SS and FF with OCV in func, bist and shift | current RTL: not judged (r26 stopped with setup -62.1 ps and hold -15.8 ps before its reroute). RTL before the repairs: met, sign-off of r24: setup +4.9 ps at SS in func and bist and hold +1.2 ps at FF in func and shift, +4.3 ps at SS, +6.3 ps at TT (worst of every mode and corner); the flow's own extraction agrees: setup +4.9 ps at SS, hold +4.3 ps at SS and +1.2 ps at FF. r23 before the final ECO: hold -4.8 ps at FF (7 endpoints); r22: setup -49.0 ps; r12: setup -95.5 ps | `signoff`, r24; r26 |
+| Core clock | 900 MHz at SS and FF with OCV in func, bist and shift | current RTL: missed at SS, flow's own timing on r28's rerouted extraction: setup -11.3 ps (TNS -200.4 ps), hold +5.7 ps at SS and +2.0 ps at FF; not yet judged by `signoff`. RTL before the repairs: met, sign-off of r24: setup +4.9 ps at SS in func and bist and hold +1.2 ps at FF in func and shift, +4.3 ps at SS, +6.3 ps at TT (worst of every mode and corner); the flow's own extraction agrees: setup +4.9 ps at SS, hold +4.3 ps at SS and +1.2 ps at FF. r23 before the final ECO: hold -4.8 ps at FF (7 endpoints); r22: setup -49.0 ps; r12: setup -95.5 ps | `signoff`, r24; r28 |
 | Register clock and crossings | 250 MHz; crossings bounded at 1.111 ns, each with a listed scheme | met at placement (r05); the crossings and structure checks pass on the placed frozen RTL | `signoff run --only crossings,structure`, r08 database |
-| Clock tree | macros joined to the register tree, trunk designed for the die; port registers within 5% of the period of the mean | current RTL: port registers up to +252.6 ps from the mean on r26's extracted router database, 304 beyond 42 ps (the tree stage's moves, now capped). RTL before the repairs: BUFx12f with clock wires on M5, a buffer chain for each macro and the page-port registers' clocks brought forward; r24 routed and extracted: clk_core registers 372.2 to 528.7 ps at SS (mean 435.6, skew 156.5 ps), 239.6 to 370.7 ps at FF, macros mean 465.6 ps at SS, clk_reg 84.0 to 98.6 ps. Port registers: within 55.6 ps of the mean at SS (51.9 ps) and TT (54.4 ps), 57.0 ps at FF on u_page_engine read_data_valid, r25's flow 44.8 ps at FF, every clocks item of its sign-off passing (r22: 118.7 ps at SS) | `make clock-report` and `signoff`, r24 and r25; r26 |
+| Clock tree | macros joined to the register tree, trunk designed for the die; port registers within 5% of the period of the mean | current RTL: the port registers' late leaves on branches of their own from higher in the tree; r28: port registers -18.9 to +15.0 ps from the mean on the placement estimate after the tree, worst +27.5 ps on the extracted router database and 25.4 ps at FF after the final ECO (r26, before the branches: +252.6 ps); 22 clock-leaf inputs over the 320 ps slew limit at SS on two level-6 nets (worst 384.0 ps). RTL before the repairs: BUFx12f with clock wires on M5, a buffer chain for each macro and the page-port registers' clocks brought forward; r24 routed and extracted: clk_core registers 372.2 to 528.7 ps at SS (mean 435.6, skew 156.5 ps), 239.6 to 370.7 ps at FF, macros mean 465.6 ps at SS, clk_reg 84.0 to 98.6 ps. Port registers: within 55.6 ps of the mean at SS (51.9 ps) and TT (54.4 ps), 57.0 ps at FF on u_page_engine read_data_valid, r25's flow 44.8 ps at FF, every clocks item of its sign-off passing (r22: 118.7 ps at SS) | `make clock-report` and `signoff`, r24 and r25; r28 |
 | Outline | die fixed at RTL freeze, 116,100 to 116,250 um2, 53% starting utilization | die 311.478 x 372.974 um (116,172 um2), aspect 1.197, 53.51% at global placement (CI of commit 1f54d0a, r15); r08 to r12 have 310.265 x 371.518 um | `scripts/check_floorplan.tcl`, CI |
 | Pin sides | page port north, code stream west, register port and interrupts south | as planned | `scripts/check_floorplan.tcl`, CI |
 | Scan | 12 chains within 2% of their mean | 12 chains of 1,300 and 1,301 flops, 0.06% off the mean, in the final database; every chain shifts in the final netlist (r24) | `make own-checks`, r24 |
-| Vt mix | SLVT at most 32% of cells | 15.09% in the final database | `scripts/check_vt_mix.tcl`, r24 |
-| Routing | no overflow, signals on M2 to M7 | global route without overflow (19.81% used), detailed route and the ECO's reroute converged to 0 violations after 8 passes each (r23); r24: the sign-off's routing check, the deck's DRC (244 of 1,216 windows) and lvs pass | `signoff`, r24 |
+| Vt mix | SLVT at most 32% of cells | current RTL: 16.55% of 153,215 cells in r28's final database (the final ECO's count); RTL before the repairs: 15.09% | flow log, r28; `scripts/check_vt_mix.tcl`, r24 |
+| Routing | no overflow, signals on M2 to M7 | current RTL, r28: global route without overflow (19.13% used), detailed route and the ECO's full reroute converged to 0 violations after 8 passes each; RTL before the repairs: 19.81% used and 0 violations (r23); r24: the sign-off's routing check, the deck's DRC (244 of 1,216 windows) and lvs pass | flow logs, r28; `signoff`, r24 |
 | Power | mesh on M8 and M9, IR drop within 2% at SS (12.6 mV at 0.63 V) | mesh on M8 and M9 with two-cut via stacks; r25's sign-off computed the drop at TT only: VDD 11.0 mV (1.75% of 0.63 V), VSS 6.90 mV (1.10%); not yet computed at SS, where the specification's limits now put it | `signoff`, r25 (RTL before the repairs) |
-| Sign-off | SIGNOFF PASS in func, shift and bist at SS, TT and FF | not signed off: no layout of the current RTL (r26 stopped in the timing ECO); RTL before the repairs: r24 `SIGNOFF OPEN` (clocks), r25 failed only on a stale pending row | r26; r24, commit 2def2c0; r25, commit 75f5456 |
+| Sign-off | SIGNOFF PASS in func, shift and bist at SS, TT and FF | not signed off: r28, the layout of the current RTL, misses setup by 11.3 ps and the clock slew limit on 22 pins in the flow's own reading, so no whole sign-off has been run on it; RTL before the repairs: r24 `SIGNOFF OPEN` (clocks), r25 failed only on a stale pending row | r28; r24, commit 2def2c0; r25, commit 75f5456 |
 
 Rows that name r24 or r25 come from the layout of the RTL before the
 repairs (commit 008fa5e and earlier): r24 is the release run of commit
@@ -162,11 +168,18 @@ of 310.265 x 371.518 um that 53% gave before the names were kept.
 
 signoff/pending lists each miss with its figure. In short:
 
-- The current RTL has no layout, views or sign-off yet (r26 was stopped in
-  the timing ECO). The page-port registers' clocks are the item that stopped
-  it. The tree stage judges them at SS on the placement estimate only, and
-  the timing ECO can give at most three chains to a tap net, so a tree that
-  leaves hundreds of them late, as r26's did, is not mended later.
+- The current RTL's layout, r28, is not signed off. Its final database
+  misses setup at SS by 11.3 ps on an all-SLVT path that crosses the die
+  (u_mq_decoder candidate[1][38] to u_refine_context complete_word[26]),
+  which flavour swaps cannot mend, and 22 clock-leaf buffer inputs on
+  clknet_6_52 and clknet_6_50 exceed the 320 ps slew limit at SS (worst
+  384.0 ps): the tree builder put no wire buffer on those two level-6 nets,
+  and the tree stage judges slew on the placement estimate only. Both need
+  a new run from the tree stage.
+- The port registers' branches (flow/port_clocks.tcl) load their tap nets:
+  11 of the 13 chains hang on clknet_2_3_0 in r28, which moved the tree's
+  latest leaf from +136.5 to +162.5 ps of the mean on the placement
+  estimate.
 - The wire edit that the final ECO made on the r23 to r25 layout (one M3
   wire of net4539) is kept in eco/r25/wire_edits.tcl. It ran inside
   flow/eco_final.tcl at commit 008fa5e, and the current flow does not run
@@ -198,7 +211,7 @@ signoff/pending lists each miss with its figure. In short:
   gives 0.55 to 0.86 segments a cycle at 2 cycles of page-read latency, 0.48
   to 0.57 at 20 and 0.085 to 0.105 at 150 to 200 (`make text-rate`, RTL of
   commit 6cd0fd8; logbook-jbd specification, Text-region rate).
-- CI takes 17 to 22 minutes on this machine (commit 97873ca: 1,223 s; commit
+- CI takes 17 to 22 minutes on this machine (commit 3936fbe: 1,242 s; commit 97873ca: 1,223 s; commit
   e85df9c: 1,128 s; commit 2def2c0: 1,330 s while the release run's sign-off
   ran beside it), about the aim of 20; it took 38 minutes on earlier
   machines.
@@ -217,5 +230,7 @@ signoff/pending lists each miss with its figure. In short:
   r24; the release run, with every flow stage reused, took 2 h 37 min (the sign-off itself 126 min) for
   the own checks, clock report, views and sign-off. r25's flow from
   synthesis took 4 h 35 min on a new machine (the tree 45 min, detailed
-  route 57 min, the ECO with its full reroute 93 min). Stage reuse lets a run
+  route 57 min, the ECO with its full reroute 93 min), and r28's from the
+  tree stage 3 h 31 min (the tree 28 min, detailed route 61 min, the ECO
+  with its full reroute and flavour swaps 78 min). Stage reuse lets a run
   go on from its last stage in a later session.
