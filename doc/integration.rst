@@ -11,11 +11,15 @@ specified in *logbook-jbd interface*, and scan and memory BIST in
 *logbook-jbd test guide*.
 
 Figures measured on a layout name their run. Run r24, the release run of
-release 1.0, is the latest layout; its pins and abstract are those of run
-r22, since the abstract has not changed since (views/jbd_top.lef), and some
-figures below are still those of run r12, and say so. The block is not
-signed off (see `Known limits`_): one page-port register's clock misses
-its limit at FF by 1.5 ps. The paths that touch the SRAM macros rest on
+release 1.0, is the latest signed-off layout of the RTL before the repairs
+of commit 6cd0fd8; some figures below are still those of run r12, and say
+so. The views in views/ are those of run r28, the first layout of the
+current RTL, which is not signed off: its final database misses setup at
+SS by 11.3 ps and the slew limit on 22 clock-leaf inputs in the flow's
+own reading. r28 moved 415 of the 506 pins along their edges against the
+abstract of runs r22 to r25 (up to 90.9 um, pm_rdata[118]), each within its
+region, so the spans below, which are r22's, are not r28's. The block is
+not signed off (see `Known limits`_). The paths that touch the SRAM macros rest on
 their typical-only timing views, so figures that depend on them are
 estimates.
 

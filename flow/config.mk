@@ -79,7 +79,9 @@ export DETAILED_ROUTE_END_ITERATION ?= 7
 # timing ECO on the routed database (flow/eco.tcl), on extracted wires
 export JBD_ECO_SLEW_MARGIN = 10
 export JBD_ECO_CAP_MARGIN = 10
-export JBD_ECO_SETUP_MARGIN = 10
+# r28's ECO repair reached +7.7 ps of setup on its estimate, and the full
+# reroute then gave -24.5 ps: the margin covers that loss.
+export JBD_ECO_SETUP_MARGIN = 30
 export JBD_ECO_HOLD_MARGIN = 10
 export JBD_ECO_SCAN_HOLD_MARGIN = 15
 export JBD_ECO_ITERATIONS = 1000
@@ -118,6 +120,8 @@ export HOLD_SLACK_MARGIN = 10
 # (flow/port_clocks.tcl). The sign-off allows 5% of the period (55.5 ps)
 # either way; r22's routing moved the worst port register 23 ps further.
 export JBD_PORT_CLOCK_TARGET = 30
+# longest clock wire (um) before the tree stage's hook buffers it
+export JBD_CLOCK_WIRE_LENGTH = 100
 
 # Repair before detailed placement, after the tree and at global route works
 # on the worst 5% of the violating endpoints, at most 50 passes each. An

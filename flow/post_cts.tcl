@@ -136,6 +136,15 @@ estimate_parasitics -placement
 # early leaf close by, first within 40 um and then within 90 um.
 source $::env(JBD_FLOW)/port_clocks.tcl
 set port_target $::env(JBD_PORT_CLOCK_TARGET)
+
+# Buffer the tree's long clock nets first. The tree builder's own repair
+# takes 173 um as the longest wire, and in r28 it left clknet_6_52 with 15
+# leaf buffers over 33 x 127 um unbuffered: 402 ps of slew at their inputs
+# on the placement estimate and 384 ps routed, against 320 ps at SS. At
+# 100 um, 18 buffers on 17 nets took those inputs to 129 ps (r28's tree,
+# placement estimate).
+repair_clock_nets -max_wire_length $::env(JBD_CLOCK_WIRE_LENGTH)
+estimate_parasitics -placement
 jbd_redrive_port_leaves $port_target 0 10 35 4 4 "Port branches"
 detailed_placement
 estimate_parasitics -placement
