@@ -161,3 +161,38 @@ Read on the final database with the reroute's extraction at SS
   judges by does not show the routed slew. The final ECO leaves pins that a
   clock cell drives. The tree stage needs a repair of long clock nets after
   its own changes, judged with routed-like wire values.
+
+Sign-off read so far
+--------------------
+
+A part of the sign-off ran on r28's final database, ``signoff run
+signoff/jbd.toml --only ir,clocks,slack,electrical -j 12 --out
+build/signoff/r28_partial`` at commit 5cae96e, started at the end of the
+flow. Its verdict can only be PARTIAL. What it had reported when this was
+written:
+
+* slack: 52 of 54 items pass, every hold item among them. setup/func/SS and
+  setup/bist/SS fail at -19.6 ps, on the page port's input pm_wr_ready to
+  u_write_request out_data[149]; 46 of 33,180 endpoints miss, by 0.338 ns
+  in all. The path has 720 ps of input delay from the reference register's
+  clock, three hold buffers on the input (54 ps), and a fanout tree to the
+  write request's enables. The flow's own reading with both corners loaded
+  put its worst path elsewhere at -11.3 ps.
+* electrical: 10 of 19 items pass; slew fails in every mode at every
+  corner on the same clock-leaf inputs (22 pins at SS and TT, 27 at FF,
+  worst 384.0 ps at SS and 405.3 ps at FF, against 320 ps).
+* ir: the VSS analysis at SS had finished (the check's log: worst drop
+  6.55 mV, 1.04% of 0.63 V, total power 133 mW); VDD had not, and the
+  check had not reported.
+* clocks: not yet reported (its audits run one mode and corner at a time).
+
+The whole sign-off was not run, since both misses above already fail it.
+
+Next
+----
+
+Commit c3c43f1 changes the flow for the next run from the tree stage: the
+tree stage's hook buffers clock wires longer than 100 um before the port
+branches (repair_clock_nets; on r28's tree, 18 buffers on 17 nets took the
+leaf inputs on clknet_6_52 from 402 to 129 ps on the placement estimate),
+and the timing ECO repairs setup to a 30 ps margin.
