@@ -168,8 +168,9 @@ Sign-off read so far
 A part of the sign-off ran on r28's final database, ``signoff run
 signoff/jbd.toml --only ir,clocks,slack,electrical -j 12 --out
 build/signoff/r28_partial`` at commit 5cae96e, started at the end of the
-flow. Its verdict can only be PARTIAL. What it had reported when this was
-written:
+flow. Its verdict can only be PARTIAL, and it was stopped after 1 h 13 min,
+before its verdict, to leave memory for the detailed route of the next run.
+What it had reported by then:
 
 * slack: 52 of 54 items pass, every hold item among them. setup/func/SS and
   setup/bist/SS fail at -19.6 ps, on the page port's input pm_wr_ready to
@@ -184,7 +185,8 @@ written:
 * ir: the VSS analysis at SS had finished (the check's log: worst drop
   6.55 mV, 1.04% of 0.63 V, total power 133 mW); VDD had not, and the
   check had not reported.
-* clocks: not yet reported (its audits run one mode and corner at a time).
+* clocks: not reported; of the audits at SS that ran one mode at a time,
+  shift's and bist's had written their results and func's had not started.
 
 The whole sign-off was not run, since both misses above already fail it.
 

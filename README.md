@@ -70,8 +70,8 @@ antenna).
 | Scan | 12 chains within 2% of their mean | 12 chains of 1,300 and 1,301 flops, 0.06% off the mean, in the final database; every chain shifts in the final netlist (r24) | `make own-checks`, r24 |
 | Vt mix | SLVT at most 32% of cells | current RTL: 16.55% of 153,215 cells in r28's final database (the final ECO's count); RTL before the repairs: 15.09% | flow log, r28; `scripts/check_vt_mix.tcl`, r24 |
 | Routing | no overflow, signals on M2 to M7 | current RTL, r28: global route without overflow (19.13% used), detailed route and the ECO's full reroute converged to 0 violations after 8 passes each; RTL before the repairs: 19.81% used and 0 violations (r23); r24: the sign-off's routing check, the deck's DRC (244 of 1,216 windows) and lvs pass | flow logs, r28; `signoff`, r24 |
-| Power | mesh on M8 and M9, IR drop within 2% at SS (12.6 mV at 0.63 V) | mesh on M8 and M9 with two-cut via stacks; current RTL, r28 at SS: VSS 6.55 mV (1.04%) in the ir check's own log, VDD not yet computed (a partial sign-off run, not reported as an item); RTL before the repairs, r25's sign-off computed the drop at TT only: VDD 11.0 mV (1.75% of 0.63 V), VSS 6.90 mV (1.10%); not yet computed at SS, where the specification's limits now put it | `signoff --only`, r28; `signoff`, r25 (RTL before the repairs) |
-| Sign-off | SIGNOFF PASS in func, shift and bist at SS, TT and FF | not signed off: r28, the layout of the current RTL, fails slack (setup -19.6 ps at SS in func and bist, 46 endpoints, the page-port input pm_wr_ready the worst) and electrical (clock-leaf input slew up to 405.3 ps against 320 ps) in a partial sign-off run, so no whole sign-off has been run on it; RTL before the repairs: r24 `SIGNOFF OPEN` (clocks), r25 failed only on a stale pending row | r28; r24, commit 2def2c0; r25, commit 75f5456 |
+| Power | mesh on M8 and M9, IR drop within 2% at SS (12.6 mV at 0.63 V) | mesh on M8 and M9 with two-cut via stacks; current RTL, r28 at SS: VSS 6.55 mV (1.04%) in the ir check's own log, VDD not computed (a partial sign-off run, stopped before it reported the item); RTL before the repairs, r25's sign-off computed the drop at TT only: VDD 11.0 mV (1.75% of 0.63 V), VSS 6.90 mV (1.10%); not yet computed at SS, where the specification's limits now put it | `signoff --only`, r28; `signoff`, r25 (RTL before the repairs) |
+| Sign-off | SIGNOFF PASS in func, shift and bist at SS, TT and FF | not signed off: r28, the layout of the current RTL, fails slack (setup -19.6 ps at SS in func and bist, 46 endpoints, the page-port input pm_wr_ready the worst) and electrical (clock-leaf input slew up to 405.3 ps against 320 ps) in a partial sign-off run (stopped before its verdict), so no whole sign-off has been run on it; RTL before the repairs: r24 `SIGNOFF OPEN` (clocks), r25 failed only on a stale pending row | r28; r24, commit 2def2c0; r25, commit 75f5456 |
 
 Rows that name r24 or r25 come from the layout of the RTL before the
 repairs (commit 008fa5e and earlier): r24 is the release run of commit
