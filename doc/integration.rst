@@ -399,11 +399,13 @@ Write CONTROL with 0x2 (STREAM_FLUSH) to remove it, and decode that region
 another way.
 
 After a core reset, every register is at its reset value and the dictionary
-store and directory are empty. A register write whose reg_ack came more than
-one clk_core cycle after rst_core_n fell is in effect after the reset, and a
-START among them is then taken, so read STATUS first. A read whose reg_ack
-came within 15.4 ns of the fall can return the value from before the reset
-(*logbook-jbd interface*, Resets). Do the following before the next START:
+store and directory are empty. Which register writes near the fall of
+rst_core_n are applied again after the reset, and which reads return the
+value from before it, is given in *logbook-jbd interface*, Resets, by the time
+of reg_ack's rise. A START applied again meets the reset registers and is
+refused with 0x02, which sets IRQ_STATUS.error, so read STATUS first, and
+write IRQ_STATUS with 0x3 before IRQ_ENABLE below. Do the following before
+the next START:
 
 #. If the input DMA was not reset with the block and was in the middle of any
    packet, the rest of that packet is still queued. It need not be the
@@ -411,9 +413,9 @@ came within 15.4 ns of the fall can return the value from before the reset
    next one. Write CONTROL with 0x2 (STREAM_FLUSH) once and poll STATUS until
    bit 3 clears. A flush drops everything through the next cs_tlast beat, so
    it must not be issued when the DMA was between packets.
-#. Write IRQ_ENABLE again. The table memory keeps its contents through a core
-   reset, so reload the Huffman tables only if the reset may have cut a table
-   load short.
+#. Write IRQ_STATUS with 0x3, then IRQ_ENABLE again. The table memory keeps
+   its contents through a core reset, so reload the Huffman tables only if
+   the reset may have cut a table load short.
 #. Decode again the dictionaries that the next text regions use, and redo the
    region that the reset interrupted, whose page area is damaged. Queue its
    packet again, and every later packet that the DMA had begun to send,
@@ -466,11 +468,14 @@ Known limits
        Stall bound
    * - text-region rate
      - One row segment (up to 64 pixels of one symbol row) a cycle is not
-       reached. At the ports the block gives 0.55 to 0.86 segments a cycle at
-       2 cycles of page-read latency, 0.48 to 0.57 at 20 and 0.085 to 0.105
-       at 150 to 200, depending on glyph height and coding
-     - `make text-rate` (RTL of commit 6cd0fd8), *logbook-jbd
-       specification*, Text-region rate
+       reached at any page-read latency. At the ports, the lowest of 24 runs
+       (two line layouts, 12 random glyph sets each) for glyphs 30 high
+       arithmetic, 60 high arithmetic and 30 high SBHUFF 1 is 0.465, 0.672
+       and 0.525 segments a cycle at 2 cycles of page-read latency, 0.433,
+       0.455 and 0.459 at 20, and 0.081, 0.080 and 0.075 at 150 to 200.
+       Other layouts may give less
+     - `make text-rate` (record r30, RTL of commit 6cd0fd8), *logbook-jbd
+       specification*, Text-region rate, which describes the layouts
    * - port register clock at FF
      - the page engine's read_data_valid register, on the pm_rdata_valid
        input path, gets its clock 57.0 ps after the registers' mean at FF,

@@ -393,10 +393,12 @@ on the second or third rising edge, never after the logic has entered reset.
      - follow IRQ_STATUS and IRQ_ENABLE
 
 An access that the core answered before its reset can still complete with
-reg_ack up to 3 clk_core cycles plus 3 clk_reg cycles after rst_core_n falls
-(15.4 ns at 900 and 250 MHz). A read completed in that window returns the
-value from before the reset. A write whose reg_ack comes after rst_core_n
-falls is applied again after the reset, and so can be one whose reg_ack came
+reg_ack rising up to 3 clk_core cycles plus 3 clk_reg cycles after rst_core_n
+falls (15.4 ns at 900 and 250 MHz). In this window and in the rules that
+follow, the time of reg_ack is that of its rise, one clk_reg cycle before the
+edge at which the host takes it. A read completed in that window returns the
+value from before the reset. A write whose reg_ack rises after rst_core_n
+falls is applied again after the reset, and so can be one whose reg_ack rose
 up to 2 clk_core cycles before the fall. After the window an access waits
 without reg_ack while the core is in reset and completes against the reset
 registers, so a write still in flight is applied after the reset. A core reset

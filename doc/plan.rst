@@ -625,38 +625,88 @@ queue holds 8 of them, so the block does not reach one segment a cycle.
 glyphs 40 to 70 pixels wide and 30 or 60 pixels high (SDTEMPLATE 0) is
 followed by two text regions on the same glyphs, with page operator and
 SBCOMBOP OR, REFCORNER 1, LOGSBSTRIPS 0 and SBDSOFFSET 0, and the glyphs 2 to
-12 pixels apart in lines. The first region has n instances and about 1,080
-segments, the second 3n. The rate is the difference of their segments over
-the difference of their cycles from START to the last accepted page write, so
-the clearing and the final write-back do not count. The page memory answers
-every read after the latency given and takes every request and write at once.
-Over four random placements and glyph sets for each column (RTL of commit
-6cd0fd8):
+12 pixels apart in lines, each line starting 0 to 8 pixels from the region's
+left edge. The first region has n instances and about 1,080 segments, the
+second 3n. The rate is the difference of their segments over the difference
+of their cycles from START to the last accepted page write, so the clearing
+and the final write-back do not count. The page memory answers every read
+after the latency given and takes every request and write at once. Both
+regions start at x = 24, the first at y = 2 and the second 8 rows below it,
+on a page whose first word is 5. Two line layouts are run, each with 12
+random glyph sets and placements for each column:
+
+- long lines: a region 2,000 pixels wide on a page stride of 16 words
+  (2,048 pixels), each line filled to the region's width, and lines the
+  glyph height plus 2 to 12 pixels apart;
+- short lines: a region 4,000 pixels wide on a page stride of 32 words
+  (4,096 pixels), lines of 12 glyphs (30 high) or 18 glyphs (60 high), and
+  lines the glyph height plus 10 pixels apart.
+
+Segments a cycle, lowest to highest over each layout's 12 runs, and the
+lowest of all 24 (record r30, RTL of commit 6cd0fd8):
 
 .. list-table::
    :header-rows: 1
 
    * - Read latency (cycles)
+     - Layout
      - Glyphs 30 high, arithmetic
      - Glyphs 60 high, arithmetic
      - Glyphs 30 high, SBHUFF 1
    * - 2
-     - 0.550 to 0.606
-     - 0.757 to 0.859
-     - 0.643 to 0.699
+     - long lines
+     - 0.553 to 0.669
+     - 0.746 to 0.856
+     - 0.593 to 0.711
+   * - 2
+     - short lines
+     - 0.465 to 0.620
+     - 0.672 to 0.840
+     - 0.525 to 0.644
+   * - 2
+     - lowest
+     - 0.465
+     - 0.672
+     - 0.525
    * - 20
-     - 0.504 to 0.547
-     - 0.476 to 0.516
-     - 0.544 to 0.569
+     - long lines
+     - 0.519 to 0.581
+     - 0.489 to 0.544
+     - 0.506 to 0.567
+   * - 20
+     - short lines
+     - 0.433 to 0.529
+     - 0.455 to 0.573
+     - 0.459 to 0.543
+   * - 20
+     - lowest
+     - 0.433
+     - 0.455
+     - 0.459
    * - 150 to 200
-     - 0.091 to 0.103
-     - 0.085 to 0.105
-     - 0.097 to 0.103
+     - long lines
+     - 0.090 to 0.120
+     - 0.089 to 0.107
+     - 0.089 to 0.106
+   * - 150 to 200
+     - short lines
+     - 0.081 to 0.105
+     - 0.080 to 0.122
+     - 0.075 to 0.107
+   * - 150 to 200
+     - lowest
+     - 0.081
+     - 0.080
+     - 0.075
+
+The lowest figures are the lowest seen over these 24 runs, not a bound:
+other layouts that fit the description, with other line lengths, pitches or
+placements, may give less.
 
 At long latency the page reads set the rate: at most 8 reads are outstanding,
 and a region takes about 0.43 reads a segment, which gives about 0.105
-segments a cycle at 175 cycles. What holds the rate near 0.6 at 2 cycles has
-not been analysed. This is a known limitation of the design.
+segments a cycle at 175 cycles. What holds the rate to 0.47 to 0.86 at 2
+cycles has not been analysed. This is a known limitation of the design.
 
 Clocks and resets
 =================
@@ -936,8 +986,8 @@ These are open items of the design as built:
 - The 16,000-cycle line limit holds for the measured content but not for all
   content, because a line that keeps one bank pair busy, such as a noisy row
   under a blank row with GBTEMPLATE 1, can approach the `Stall bound`_.
-- A text region reaches one segment a cycle only at low page-memory latency
-  (`Text-region rate`_).
+- A text region does not reach one segment a cycle at any page-memory latency
+  (`Text-region rate`_ gives its figures).
 - The planned size is 2.7 times the first estimate of 50,000 cells (`Cells`_).
 - IAID decodes symbol code lengths up to 8 bits, which covers the 256
   directory entries, and a larger SBSYMCODELEN is not refused.

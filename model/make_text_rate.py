@@ -2,6 +2,7 @@
 # Text-region rate cases
 
 import argparse
+import concurrent.futures
 import json
 import os
 import random
@@ -16,9 +17,7 @@ SEGMENT_WIDTH = 64
 GLYPH_COUNT = 8
 SHORT_SEGMENTS = 1080
 PAGE_BASE = 5
-PAGE_STRIDE = 16
 REGION_X = 24
-REGION_WIDTH = 2000
 REGION_GAP = 8
 
 # name, glyph height, SBHUFF
@@ -27,10 +26,18 @@ GLYPH_SETS = (
     ("h60_arithmetic", 60, 0),
     ("h30_huffman", 30, 1),
 )
-SEEDS = (1, 2, 3, 4)
 
-CASES = {"%s_%d" % (label, seed): (index, seed)
-         for index, (label, _, _) in enumerate(GLYPH_SETS) for seed in SEEDS}
+# Line layouts. name: region width in pixels, page stride in 128-bit words,
+# glyphs a line for 30 and 60 pixels high (None: each line is filled to the
+# region width), and the gap between lines in pixels (lowest, highest).
+LAYOUTS = {
+    "long": {"width": 2000, "stride": 16, "glyphs": {30: None, 60: None}, "gap": (2, 12)},
+    "short": {"width": 4000, "stride": 32, "glyphs": {30: 12, 60: 18}, "gap": (10, 10)},
+}
+SEEDS = range(1, 13)
+
+CASES = {"%s_%s_%d" % (label, layout, seed): (index, layout, seed)
+         for layout in LAYOUTS for index, (label, _, _) in enumerate(GLYPH_SETS) for seed in SEEDS}
 
 
 def segments(glyph):
@@ -38,19 +45,24 @@ def segments(glyph):
     return glyph.height * -(-glyph.width // SEGMENT_WIDTH)
 
 
-def text_lines(rng, directory):
-    """Endless lines of glyphs, neighbours 2 to 12 pixels apart."""
+def text_lines(rng, directory, layout):
+    """Endless lines of glyphs, neighbours 2 to 12 pixels apart, each line
+    starting 0 to 8 pixels from the region's left edge."""
     line_height = max(glyph.height for glyph in directory)
+    per_line = layout["glyphs"][line_height]
     x = rng.randint(0, 8)
     y = 0
+    count = 0
     while True:
         symbol = rng.randrange(len(directory))
         width = directory[symbol].width
-        if x + width > REGION_WIDTH:
+        if x + width > layout["width"] or count == per_line:
             x = rng.randint(0, 8)
-            y += line_height + rng.randint(2, 12)
+            y += line_height + rng.randint(*layout["gap"])
+            count = 0
         yield symbol, x, y
         x += width + rng.randint(2, 12)
+        count += 1
 
 
 def region_height(directory, placements):
@@ -58,20 +70,21 @@ def region_height(directory, placements):
 
 
 def build(name):
-    index, seed = CASES[name]
+    index, layout_name, seed = CASES[name]
     _, glyph_height, huffman_flag = GLYPH_SETS[index]
-    rng = random.Random(1100 + 10 * index + seed)
+    layout = LAYOUTS[layout_name]
+    rng = random.Random(name)
 
     # Draw the glyphs and lay out the long region. Its first instances make up the
     # short region, so the two differ by exactly the instances after them.
     glyphs = [shapes.glyph(rng, rng.randint(40, 70), glyph_height) for _ in range(GLYPH_COUNT)]
-    layout = text_lines(rng, glyphs)
+    lines = text_lines(rng, glyphs, layout)
     placements = []
     while sum(segments(glyphs[symbol]) for symbol, _, _ in placements) < SHORT_SEGMENTS:
-        placements.append(next(layout))
+        placements.append(next(lines))
     short = len(placements)
     while len(placements) < 3 * short:
-        placements.append(next(layout))
+        placements.append(next(lines))
 
     # Place the short region above the long one on a sparse random page. The
     # areas are kept apart, because under OR a glyph drawn twice would hide a
@@ -81,9 +94,10 @@ def build(name):
     short_y = 2
     long_y = short_y + short_height + REGION_GAP
     rows = long_y + long_height + 2
+    stride = layout["stride"]
     page = {address: rng.getrandbits(128) & rng.getrandbits(128) & rng.getrandbits(128)
-            for address in range(PAGE_BASE, PAGE_BASE + rows * PAGE_STRIDE)}
-    program = Program(PAGE_BASE, PAGE_STRIDE, rows, page)
+            for address in range(PAGE_BASE, PAGE_BASE + rows * stride)}
+    program = Program(PAGE_BASE, stride, rows, page)
 
     # decode the dictionary, then both text regions on it
     program.write(block.CONTROL, block.DICTIONARY_CLEAR)
@@ -95,9 +109,9 @@ def build(name):
     for count, y, height in ((short, short_y, short_height), (3 * short, long_y, long_height)):
         regions.append({"region": program.regions, "instances": count,
                         "segments": sum(segments(directory[symbol]) for symbol, _, _ in placements[:count])})
-        text_region(program, REGION_WIDTH, height, REGION_X, y, placements[:count], len(directory),
+        text_region(program, layout["width"], height, REGION_X, y, placements[:count], len(directory),
                     huffman_flag)
-    case = {"glyph_set": GLYPH_SETS[index][0], "seed": seed, "regions": regions}
+    case = {"glyph_set": GLYPH_SETS[index][0], "layout": layout_name, "seed": seed, "regions": regions}
     return program, case
 
 
@@ -121,19 +135,27 @@ def save(program, case, folder):
         handle.write("\n")
 
 
+def make(name, output):
+    program, case = build(name)
+    save(program, case, os.path.join(output, name))
+    return "case %s: %s, %d stream beats" % (name, ", ".join(
+        "%d instances %d segments" % (region["instances"], region["segments"])
+        for region in case["regions"]), len(program.beats))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*", help="cases to write (all when none)")
     parser.add_argument("--output", required=True)
+    parser.add_argument("-j", "--jobs", type=int, default=1)
     arguments = parser.parse_args()
-    for name in arguments.names or CASES:
+    names = arguments.names or list(CASES)
+    for name in names:
         if name not in CASES:
             parser.error("unknown case %s (cases: %s)" % (name, " ".join(CASES)))
-        program, case = build(name)
-        save(program, case, os.path.join(arguments.output, name))
-        print("case %s: %s, %d stream beats" % (name, ", ".join(
-            "%d instances %d segments" % (region["instances"], region["segments"])
-            for region in case["regions"]), len(program.beats)), flush=True)
+    with concurrent.futures.ProcessPoolExecutor(arguments.jobs) as pool:
+        for line in pool.map(make, names, [arguments.output] * len(names)):
+            print(line, flush=True)
     return 0
 
 

@@ -327,3 +327,13 @@ loaded and propagated clocks.
        at SS
      - 153,215 cells, 62,832 um2 with taps and macros
      - r28_port_branches.rst
+   * - r30
+     - the text-region rate at the ports, two line layouts with 12 glyph
+       sets each (RTL of commit 6cd0fd8)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r30_text_rate_layouts.rst

@@ -122,7 +122,7 @@ def main():
         print("Generating the cases in %s" % cases, flush=True)
         shutil.rmtree(cases, ignore_errors=True)
         if subprocess.run([sys.executable, os.path.join(ROOT, "model", "make_text_rate.py"),
-                           "--output", cases]).returncode != 0:
+                           "--output", cases, "-j", str(arguments.jobs)]).returncode != 0:
             fail("case generation failed")
     names = sorted(name for name in os.listdir(cases) if os.path.isfile(os.path.join(cases, name, "case.json")))
     if not names:
@@ -149,25 +149,34 @@ def main():
             segments = long["segments"] - short["segments"]
             spent = cycles[long["region"]] - cycles[short["region"]]
             rate = segments / spent if spent > 0 else float("inf")
-            rates.setdefault((label, case["glyph_set"]), []).append(rate)
+            rates.setdefault((label, case["glyph_set"], case["layout"]), []).append(rate)
             print("[%d/%d] %s: %.3f segments a cycle (%d and %d instances, %d and %d segments, %d and %d cycles)"
                   % (done, len(runs), name, rate, short["instances"], long["instances"], short["segments"],
                      long["segments"], cycles[short["region"]], cycles[long["region"]]), flush=True)
 
-    # print the table
-    print()
-    print("Segments a cycle, lowest to highest over the seeds")
-    header = ["Read latency"] + [title for _, title in GLYPH_SETS]
-    rows = [header]
-    for label, _, _ in LATENCIES:
-        row = [label]
-        for glyph_set, _ in GLYPH_SETS:
-            values = rates.get((label, glyph_set), [])
-            row.append("%.3f to %.3f" % (min(values), max(values)) if values else "none")
-        rows.append(row)
-    widths = [max(len(row[column]) for row in rows) for column in range(len(header))]
-    for row in rows:
-        print("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+    # print the tables: each layout, then the lowest over both
+    layouts = sorted({layout for _, _, layout in rates})
+    for title, chosen in [("%s lines" % layout, [layout]) for layout in layouts] + [("lowest over both layouts",
+                                                                                      layouts)]:
+        print()
+        print("Segments a cycle, %s" % (title if len(chosen) > 1 else
+                                          title + ", lowest to highest over the seeds"))
+        header = ["Read latency"] + [name for _, name in GLYPH_SETS]
+        rows = [header]
+        for label, _, _ in LATENCIES:
+            row = [label]
+            for glyph_set, _ in GLYPH_SETS:
+                values = [rate for layout in chosen for rate in rates.get((label, glyph_set, layout), [])]
+                if not values:
+                    row.append("none")
+                elif len(chosen) > 1:
+                    row.append("%.3f (of %d)" % (min(values), len(values)))
+                else:
+                    row.append("%.3f to %.3f" % (min(values), max(values)))
+            rows.append(row)
+        widths = [max(len(row[column]) for row in rows) for column in range(len(header))]
+        for row in rows:
+            print("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
     print("Elapsed %.0f s" % (time.time() - start))
     if failures:
         fail("%d of %d runs failed" % (failures, len(runs)))

@@ -93,7 +93,7 @@ with OpenROAD and Yosys, Verilator, Icarus Verilog and Python 3. Only a
 | `make -j 2 ci` | the test command: lint, model self-test, script self-test, bench, mutants, coverage, the flow through global placement with its gates, early sign-off and the Vt check |
 | `make bench`, `make coverage`, `make mutants` | the function checks through `signoff run --only` |
 | `make cases` | regenerates tests/cases from the reference model |
-| `make text-rate` | the text-region rate at the ports at 2, 20 and 150 to 200 cycles of page-read latency, each page checked (scripts/text_rate.py) |
+| `make text-rate` | the text-region rate at the ports at 2, 20 and 150 to 200 cycles of page-read latency, over two line layouts with 12 random glyph sets each, each page checked (scripts/text_rate.py) |
 | `make flow-place`, `make flow-cts`, `make flow-grt`, `make flow-droute`, `make flow-route`, `make flow-eco-final`, `make flow-finish` | the implementation flow into build/flow, stage by stage; `flow-droute` is the detailed route, `flow-route` the timing ECO on its database (flow/eco.tcl gives late page-port registers a nearer clock with flow/port_leaf.tcl and repairs, flow/eco_route.tcl reroutes in a process of its own, flow/eco_vt.tcl then swaps threshold flavours only; off with `JBD_ECO=0`) and the fillers, `flow-eco-final` the final ECO on that database (flow/eco_final.tcl: threshold flavours for slew, hold and port-register clocks, M8 fill at supply strap ends, listed wire edits checked by the router's rule checker), `flow-finish` the GDS |
 | `make flow-adopt ADOPT_STAGES=...` | stamps the results of stages that a run of the same inputs made before the stamps existed, so that later runs reuse them |
 | `make handoff` | the flow up to date (`make flow-finish`, stages reused by digest), then the hand-off views of the final database into build/handoff: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlists, mode SDCs |
@@ -214,10 +214,13 @@ signoff/pending lists each miss with its figure. In short:
   example any noisy row under a blank row with GBTEMPLATE 1, can miss it, and
   the stall bound allows up to about 28,800 cycles (logbook-jbd
   specification, Stall bound).
-- Text regions do not reach one row segment a cycle. At the ports the block
-  gives 0.55 to 0.86 segments a cycle at 2 cycles of page-read latency, 0.48
-  to 0.57 at 20 and 0.085 to 0.105 at 150 to 200 (`make text-rate`, RTL of
-  commit 6cd0fd8; logbook-jbd specification, Text-region rate).
+- Text regions do not reach one row segment a cycle at any page-read
+  latency. At the ports, the lowest of 24 runs (two line layouts, 12 random
+  glyph sets each) for glyphs 30 high arithmetic, 60 high arithmetic and 30
+  high SBHUFF 1 is 0.465, 0.672 and 0.525 segments a cycle at 2 cycles of
+  page-read latency, 0.433, 0.455 and 0.459 at 20, and 0.081, 0.080 and
+  0.075 at 150 to 200; other layouts may give less (`make text-rate`, record
+  r30, RTL of commit 6cd0fd8; logbook-jbd specification, Text-region rate).
 - CI takes 17 to 22 minutes on this machine (commit 3936fbe: 1,242 s; commit 97873ca: 1,223 s; commit
   e85df9c: 1,128 s; commit 2def2c0: 1,330 s while the release run's sign-off
   ran beside it), about the aim of 20; it took 38 minutes on earlier
