@@ -10,18 +10,16 @@ its firmware and its floorplan must provide. The ports and registers are
 specified in *logbook-jbd interface*, and scan and memory BIST in
 *logbook-jbd test guide*.
 
-Figures measured on a layout name their run. Run r24, the release run of
-release 1.0, is the latest signed-off layout of the RTL before the repairs
-of commit 6cd0fd8; some figures below are still those of run r12, and say
-so. The views in views/ are those of run r28, the first layout of the
-current RTL, which is not signed off: its final database misses setup at
-SS by 11.3 ps and the slew limit on 22 clock-leaf inputs in the flow's
-own reading. r28 moved 415 of the 506 pins along their edges against the
-abstract of runs r22 to r25 (up to 90.9 um, pm_rdata[118]), each within its
-region, so the spans below, which are r22's, are not r28's. The block is
-not signed off (see `Known limits`_). The paths that touch the SRAM macros rest on
-their typical-only timing views, so figures that depend on them are
-estimates.
+Figures measured on a layout name their run. Run r29 is the layout of the
+current RTL (the repairs of commit 6cd0fd8), and the views in views/ are its
+own; the whole sign-off of commit d1d6fe7 on it gave SIGNOFF PASS. Run r24,
+the release run of release 1.0 (SIGNOFF OPEN), is the layout of the RTL
+before the repairs; some figures below are still those of runs r12 or r24,
+and say so. The current layout has 415 of the 506 pins moved along their
+edges against the abstract of runs r22 to r25 (up to 90.9 um,
+pm_rdata[118]), each within its region, so the spans below, which are
+r22's, are not r29's. The paths that touch the SRAM macros rest on their
+typical-only timing views, so figures that depend on them are estimates.
 
 Outline and pins
 ================
@@ -136,24 +134,26 @@ cells leaves its grid only what the block does not use:
    :header-rows: 1
 
    * - Rail
-     - Drop inside the block (run r25, TT)
+     - Drop inside the block (run r29, SS)
      - Block's share
      - Left for the SoC's grid
    * - VDD
-     - 11.0 mV (1.75% of 0.63 V)
+     - 4.45 mV (0.71% of 0.63 V)
      - 2% (12.6 mV)
-     - 1.6 mV (0.25%)
+     - 8.2 mV (1.29%)
    * - VSS
-     - 6.90 mV (1.10% of 0.63 V)
+     - 7.33 mV (1.16% of 0.63 V)
      - 2% (12.6 mV)
-     - 5.7 mV (0.90%)
+     - 5.3 mV (0.84%)
 
-The sign-off of run r25 computed the drop at its typical corner (TT, 0.7 V
-supply) for the power of the testbench's workload, with each 2048x39 macro
-at 3 mW and each other macro at 1.5 mW. The shares above are of 0.63 V, the
-supply of the corner at which the requirements set the limit. The drop at
-SS has not been computed yet. The supply stacks have at most two cuts a
-level. Four instances take about 539 mW on that workload at TT (run r24).
+The sign-off's ir check computed the drop at SS (0.63 V supply, the corner
+of the specification's limits) on run r29's final database, for the power
+of the testbench's workload, 133 mW at SS, with each 2048x39 macro at 3 mW
+and each other macro at 1.5 mW (the whole sign-off of commit d1d6fe7;
+static, with ideal supplies on the M9 pins: 47 shapes of VDD and 48 of
+VSS). The macros' power is only what their views and those figures
+state, so the drop is an estimate. The supply stacks have at most two cuts
+a level. Four instances take about 539 mW on that workload at TT (run r24).
 
 Clocks
 ======
@@ -188,49 +188,48 @@ clock pins are these:
 
    * - Clock
      - Corner
-     - Run r12: least, mean, most (ps)
+     - Run r29: least, mean, most (ps)
      - Run r24: least, mean, most (ps)
    * - clk_core
      - SS
-     - 399, 449, 558
+     - 413.6, 478.5, 599.9
      - 372.2, 435.6, 528.7
    * - clk_core
      - TT
-     - 309, 348, 443
+     - 313.0, 369.9, 477.9
      - 285.6, 339.3, 425.2
    * - clk_core
      - FF
-     - 259, 292, 379
+     - 258.8, 311.4, 413.7
      - 239.6, 287.6, 370.7
    * - clk_reg
      - SS
-     - 100, 101, 105
+     - 114.9, 117.6, 121.3
      - 84.0, 88.8, 98.6
    * - clk_reg
      - TT
-     - 72, 74, 77
+     - 86.7, 88.9, 91.8
      - 60.7, 65.4, 74.3
    * - clk_reg
      - FF
-     - 58, 59, 61
+     - 71.7, 73.7, 76.5
      - 48.9, 53.7, 62.1
 
-The run r12 figures come from the sign-off's timing reports on the routed,
-extracted design (15,122 clk_core and 91 clk_reg clock pins). The run r24
-figures come from the clock report (``make clock-report``, part of the
-release run's ``make signoff``) on the hand-off's extracted SPEF of each
-corner, one corner a session (15,521 clk_core and 91 clk_reg register clock
-pins); the macros' clock pins there average 465.6 ps at SS, 368.9 ps at TT
-and 316.6 ps at FF. The port budgets below
-count from the mean clock arrival at the block's clk_core registers, which is
-404.3 ps after the clk_core pin at SS, 315.6 ps at TT and 268.1 ps at FF
-(run r24, the sign-off's clocks check, midway between early and late
-arrival). The 720 ps are counted from that point, so you must balance the
-clock of the fabric's port registers to it. In run r24 the 395 clk_core port
-registers lie within 51.9 ps of that mean at SS and 54.4 ps at TT, against an
-allowance of 55.6 ps (5% of the period), but one, the page engine's
-read_data_valid, is 57.0 ps late at FF: its input budget at FF is 1.5 ps
-shorter than stated.
+Both columns come from the clock report (``make clock-report``, part of
+``make signoff``) on the hand-off's extracted SPEF of each corner, one corner
+a session: run r29 is the current layout (15,527 clk_core and 91 clk_reg
+register clock pins), run r24 the layout of the RTL before the repairs
+(15,521 and 91). The macros' clock pins average 496.2 ps at SS, 388.1 ps at
+TT and 330.0 ps at FF in run r29 (465.6, 368.9 and 316.6 ps in run r24).
+
+The port budgets below count from the mean clock arrival at the block's
+clk_core registers, which is 444.2 ps after the clk_core pin at SS, 344.2 ps
+at TT and 290.3 ps at FF (run r29, the sign-off's reference registers). The
+720 ps are counted from that point, so you must balance the clock of the
+fabric's port registers to it. In run r29 the 395 clk_core port registers
+lie within the allowance of 55.6 ps (5% of the period) of that mean at every
+corner (the sign-off's clocks check; the final ECO read 23.5 ps at FF at
+most).
 
 Register clock crossing
 -----------------------
@@ -476,16 +475,6 @@ Known limits
        Other layouts may give less
      - `make text-rate` (record r30, RTL of commit 6cd0fd8), *logbook-jbd
        specification*, Text-region rate, which describes the layouts
-   * - port register clock at FF
-     - the page engine's read_data_valid register, on the pm_rdata_valid
-       input path, gets its clock 57.0 ps after the registers' mean at FF,
-       1.5 ps past the 55.6 ps allowance; setup and hold inside the block,
-       slew, routing, DRC and LVS pass at SS, TT and FF in every mode (setup
-       +4.9 ps at SS, hold +1.2 ps at FF)
-     - run r24, the release run
-
-Budget 1.5 ps less on pm_rdata_valid's input at FF until the register gets
-a nearer clock leaf.
 
 Hand-off views
 ==============

@@ -327,6 +327,25 @@ loaded and propagated clocks.
        at SS
      - 153,215 cells, 62,832 um2 with taps and macros
      - r28_port_branches.rst
+   * - r29
+     - the flow from the tree stage on r26's placement (commit c3c43f1):
+       clock wires over 100 um buffered in the tree stage, timing ECO to a
+       30 ps margin; then the whole sign-off (commit d1d6fe7)
+     - -67.7 after the tree's repair; -39.1 after the global-route repair;
+       -66.2 on the router's database, extracted; +6.3 after the ECO's
+       repair; -7.9 after the reroute; +1.7 after the flavour ECO, in the
+       final database and in the sign-off at SS
+     - -7.83 on the router's database; -0.06 after the reroute; 0 final
+     - +6.6 after the tree's repair; +10.0 after the global-route repair;
+       -24.1 on the router's database; +6.6 at SS and +2.0 at FF final and
+       in the sign-off
+     - none (19.12% of M2 to M7)
+     - router 0 after 6 passes, reroute 0 after 8; port registers within
+       23.5 ps of the mean at FF; no pin over the slew limit; the
+       sign-off's drc and lvs pass; its ir check at SS (0.63 V, 133 mW):
+       VDD 4.45 mV (0.71%), VSS 7.33 mV (1.16%); SIGNOFF PASS
+     - 151,711 standard cells and 24 macros, SLVT 16.99%
+     - r29_clock_wires_eco_margin.rst
    * - r30
      - the text-region rate at the ports, two line layouts with 12 glyph
        sets each (RTL of commit 6cd0fd8)

@@ -10,46 +10,42 @@ colorant plane.
 
 ![Routed layout](runs/images/jbd_routed.png)
 
-The picture is the final layout of run r28 (`make flow-image
-FLOW_IMAGE_STAGE=6_final`) on the RTL of commit 6cd0fd8, which is not yet
-signed off: context banks in the south band with their drain and port
-registers in the channels between them, auxiliary banks in the centre, line
-buffers and symbol store in the north under the page port; M2 to M7 signal
-wires over the standard-cell area.
+The picture is the final layout of run r29 (`make flow-image
+FLOW_IMAGE_STAGE=6_final`) on the RTL of commit 6cd0fd8: context banks in
+the south band with their drain and port registers in the channels between
+them, auxiliary banks in the centre, line buffers and symbol store in the
+north under the page port; M2 to M7 signal wires over the standard-cell
+area.
 
-**The block is not signed off.** Commit 6cd0fd8 mends two faults found at
-the ports after the layout: the SLTP bit of a refinement region with
-GRTEMPLATE 1 and TPGRON was decoded in the context of reference pixel
-(x+1, y) instead of (x, y), and a register write acknowledged just after
-rst_core_n fell could be lost. Each has a testbench run that fails before
-the mend (refinement_typical, reset_access).
+**The block is signed off: `SIGNOFF PASS` on run r29.** Two targets that the
+sign-off does not judge stay listed as misses (signoff/pending, Open items
+below): the text-region rate and the line-cycle limit for all content.
+Commit 6cd0fd8 mends two faults found at the ports after the layout: the
+SLTP bit of a refinement region with GRTEMPLATE 1 and TPGRON was decoded in
+the context of reference pixel (x+1, y) instead of (x, y), and a register
+write acknowledged just after rst_core_n fell could be lost. Each has a
+testbench run that fails before the mend (refinement_typical, reset_access).
 
-Run r28 (runs/r28_port_branches.rst) laid that RTL out to the GDS. Its tree
-stage gives the page port's late clock leaves a last branch of their own
-from higher in the tree (flow/port_clocks.tcl), which brought the 395
-port registers from up to +66.6 ps (r27) to within -18.9 to +15.0 ps of the
-clk_core registers' mean on the placement estimate, +27.5 ps on the
-extracted router database and 25.4 ps at FF after the final ECO, against
-the 55.6 ps that the sign-off allows (r26, without it: +252.6 ps). Its
-final database has two misses that the flow's final ECO cannot mend, so no
-whole sign-off has been run on it:
+Run r29 (runs/r29_clock_wires_eco_margin.rst) laid that RTL out to the GDS
+from the tree stage on r26's placement. Its tree stage gives the page port's
+late clock leaves a last branch of their own from higher in the tree
+(flow/port_clocks.tcl) and buffers clock wires longer than 100 um
+(repair_clock_nets), and its timing ECO repairs setup to a 30 ps margin. The
+port registers lie within 23.5 ps of the clk_core registers' mean at FF
+after the final ECO (the sign-off allows 55.6 ps), no pin exceeds the slew
+limit, and the flow's own timing on the final database is setup +1.7 ps at
+SS and hold +2.0 ps at FF. The whole sign-off of commit d1d6fe7 on that
+database (`make signoff SIGNOFF_ARGS=--record`) gave `SIGNOFF PASS`: 28
+checks passed, and lock (not applicable in the clean clone that the run
+used; `signoff lock` passes on its own), frozen, antenna, levels, faults and
+record did not apply. The
+static IR drop at SS is 4.45 mV on VDD and 7.33 mV on VSS (0.71% and 1.16%
+of 0.63 V).
 
-- setup -11.3 ps at SS (TNS -200.4 ps) on an all-SLVT path across the die
-  from u_mq_decoder to u_refine_context in the flow's reading, -19.6 ps (46
-  endpoints) on the page-port input pm_wr_ready in the sign-off's, which
-  reads one corner at a time;
-- 22 clock-leaf buffer inputs over the 320 ps slew limit at SS (worst
-  384.0 ps), on two level-6 clock nets that drive 13 and 15 leaf buffers
-  over up to 127 um without a wire buffer.
-
-Both need a new run from the tree stage. The layout and sign-off figures
-below that name r24 or r25 belong to the RTL before the repairs (commit
-008fa5e). Release 1.0 (commit 2def2c0, run r24) gave `SIGNOFF OPEN` with
-one open item, a page-port register clocked 57.0 ps from the mean at FF.
-Run r25 brought that to 44.8 ps, and its sign-off (commit 75f5456) failed
-only on the pending row of that item, which had become stale and is now
-removed. Every other check passed or did not apply (lock, frozen and
-antenna).
+The layout and sign-off figures below that name r24 or r25 belong to the
+RTL before the repairs (commit 008fa5e); release 1.0 (commit 2def2c0, run
+r24) gave `SIGNOFF OPEN` on one port register clocked 57.0 ps from the mean
+at FF.
 
 ## Targets and results
 
@@ -62,16 +58,16 @@ antenna).
 | Mutants | 85% of 30, 70% of 20 in control | 93.3% and 90%; 4 survivors that change no output | `make mutants`, r08 |
 | Cells | planned size 133,072 (first estimate about 50,000) | 133,072 with the synthesis that keeps register names (r13, CI of commit f44506a); 128,679 at synthesis of the frozen RTL before it (r08) | r13, `scripts/count_units.py` |
 | Placed timing | func WNS no worse than -56 ps at SS with OCV, 33 ps uncertainty, ideal clocks | func -39.2 ps (TNS -1.38 ns), bist -22.0 ps, shift met | r08 |
-| Core clock | 900 MHz at SS and FF with OCV in func, bist and shift | current RTL: missed at SS, flow's own timing on r28's rerouted extraction: setup -11.3 ps (TNS -200.4 ps), hold +5.7 ps at SS and +2.0 ps at FF; not yet judged by `signoff`. RTL before the repairs: met, sign-off of r24: setup +4.9 ps at SS in func and bist and hold +1.2 ps at FF in func and shift, +4.3 ps at SS, +6.3 ps at TT (worst of every mode and corner); the flow's own extraction agrees: setup +4.9 ps at SS, hold +4.3 ps at SS and +1.2 ps at FF. r23 before the final ECO: hold -4.8 ps at FF (7 endpoints); r22: setup -49.0 ps; r12: setup -95.5 ps | `signoff`, r24; r28 |
+| Core clock | 900 MHz at SS and FF with OCV in func, bist and shift | current RTL, sign-off of r29: met, setup +1.7 ps at SS in func and bist (+99.5 ps at TT, +154.3 ps at FF), hold +6.6 ps at SS, +4.4 ps at TT and +2.0 ps at FF (worst of every mode); the flow's own extraction agrees (setup +1.7 ps at SS, hold +2.0 ps at FF). r28 before it: setup -19.6 ps at SS in the sign-off's reading. RTL before the repairs: met, sign-off of r24 setup +4.9 ps at SS, hold +1.2 ps at FF; r22: setup -49.0 ps; r12: setup -95.5 ps | `signoff`, r29; r24 |
 | Register clock and crossings | 250 MHz; crossings bounded at 1.111 ns, each with a listed scheme | met at placement (r05); the crossings and structure checks pass on the placed frozen RTL | `signoff run --only crossings,structure`, r08 database |
-| Clock tree | macros joined to the register tree, trunk designed for the die; port registers within 5% of the period of the mean | current RTL: the port registers' late leaves on branches of their own from higher in the tree; r28: port registers -18.9 to +15.0 ps from the mean on the placement estimate after the tree, worst +27.5 ps on the extracted router database and 25.4 ps at FF after the final ECO (r26, before the branches: +252.6 ps); 22 clock-leaf inputs over the 320 ps slew limit at SS on two level-6 nets (worst 384.0 ps). RTL before the repairs: BUFx12f with clock wires on M5, a buffer chain for each macro and the page-port registers' clocks brought forward; r24 routed and extracted: clk_core registers 372.2 to 528.7 ps at SS (mean 435.6, skew 156.5 ps), 239.6 to 370.7 ps at FF, macros mean 465.6 ps at SS, clk_reg 84.0 to 98.6 ps. Port registers: within 55.6 ps of the mean at SS (51.9 ps) and TT (54.4 ps), 57.0 ps at FF on u_page_engine read_data_valid, r25's flow 44.8 ps at FF, every clocks item of its sign-off passing (r22: 118.7 ps at SS) | `make clock-report` and `signoff`, r24 and r25; r28 |
+| Clock tree | macros joined to the register tree, trunk designed for the die; port registers within 5% of the period of the mean | current RTL, r29: BUFx12f with clock wires on M5, a buffer chain for each macro, clock wires over 100 um buffered in the tree stage, and the port registers' late leaves on branches of their own from higher in the tree; routed and extracted, clk_core registers 413.6 to 599.9 ps at SS (mean 478.5), 258.8 to 413.7 ps at FF (mean 311.4), macros mean 496.2 ps at SS, clk_reg 114.9 to 121.3 ps at SS; port registers within 23.5 ps of the mean at FF in the final ECO's reading (limit 55.6 ps); no clock pin over the slew limit (r28: 22 clock-leaf inputs up to 405.3 ps at FF). RTL before the repairs: r24 `SIGNOFF OPEN` on a port register at 57.0 ps at FF, r25 44.8 ps | `make clock-report` and `signoff`, r29; r24 and r25 |
 | Outline | die fixed at RTL freeze, 116,100 to 116,250 um2, 53% starting utilization | die 311.478 x 372.974 um (116,172 um2), aspect 1.197, 53.51% at global placement (CI of commit 1f54d0a, r15); r08 to r12 have 310.265 x 371.518 um | `scripts/check_floorplan.tcl`, CI |
 | Pin sides | page port north, code stream west, register port and interrupts south | as planned | `scripts/check_floorplan.tcl`, CI |
-| Scan | 12 chains within 2% of their mean | 12 chains of 1,300 and 1,301 flops, 0.06% off the mean, in the final database; every chain shifts in the final netlist (r24) | `make own-checks`, r24 |
-| Vt mix | SLVT at most 32% of cells | current RTL: 16.55% of 153,215 cells in r28's final database (the final ECO's count); RTL before the repairs: 15.09% | flow log, r28; `scripts/check_vt_mix.tcl`, r24 |
-| Routing | no overflow, signals on M2 to M7 | current RTL, r28: global route without overflow (19.13% used), detailed route and the ECO's full reroute converged to 0 violations after 8 passes each; RTL before the repairs: 19.81% used and 0 violations (r23); r24: the sign-off's routing check, the deck's DRC (244 of 1,216 windows) and lvs pass | flow logs, r28; `signoff`, r24 |
-| Power | mesh on M8 and M9, IR drop within 2% at SS (12.6 mV at 0.63 V) | mesh on M8 and M9 with two-cut via stacks; current RTL, r28 at SS: VSS 6.55 mV (1.04%) in the ir check's own log, VDD not computed (a partial sign-off run, stopped before it reported the item); RTL before the repairs, r25's sign-off computed the drop at TT only: VDD 11.0 mV (1.75% of 0.63 V), VSS 6.90 mV (1.10%); not yet computed at SS, where the specification's limits now put it | `signoff --only`, r28; `signoff`, r25 (RTL before the repairs) |
-| Sign-off | SIGNOFF PASS in func, shift and bist at SS, TT and FF | not signed off: r28, the layout of the current RTL, fails slack (setup -19.6 ps at SS in func and bist, 46 endpoints, the page-port input pm_wr_ready the worst) and electrical (clock-leaf input slew up to 405.3 ps against 320 ps) in a partial sign-off run (stopped before its verdict), so no whole sign-off has been run on it; RTL before the repairs: r24 `SIGNOFF OPEN` (clocks), r25 failed only on a stale pending row | r28; r24, commit 2def2c0; r25, commit 75f5456 |
+| Scan | 12 chains within 2% of their mean | 12 chains of 1,300 and 1,301 flops (15,605 scan flops), 0.04% off the mean, in the final database; every chain shifts in the final netlist | `make own-checks`, r29 |
+| Vt mix | SLVT at most 32% of cells | current RTL: 16.99% of 151,711 standard cells in r29's final database (R 104,688, L 21,247, SL 25,776); RTL before the repairs: 15.09% | `scripts/check_vt_mix.tcl`, r29 and r24 |
+| Routing | no overflow, signals on M2 to M7 | current RTL, r29: global route without overflow (19.12% used), detailed route converged to 0 violations after 6 passes and the ECO's full reroute after 8; the sign-off's routing, drc and lvs checks pass | flow logs and `signoff`, r29 |
+| Power | mesh on M8 and M9, IR drop within 2% at SS (12.6 mV at 0.63 V) | mesh on M8 and M9 with two-cut via stacks; current RTL, r29 at SS (0.63 V supply, 133 mW on the workload): VDD 4.45 mV (0.71%), VSS 7.33 mV (1.16%), static with ideal supplies on the M9 pins, macro power from the specification's figures | `signoff` (its ir check, and `signoff run --only ir` alike), r29, commit d1d6fe7 |
+| Sign-off | SIGNOFF PASS in func, shift and bist at SS, TT and FF | current RTL: `SIGNOFF PASS` on r29 (commit d1d6fe7, `make signoff SIGNOFF_ARGS=--record`): 28 checks pass (slack 54 of 54, electrical 19 of 19, clocks 24 of 24, routing, drc, lvs, ir, bench, gatesim, equiv and the rest); lock, frozen, antenna, levels, faults and record do not apply. r28 failed slack and electrical. RTL before the repairs: r24 `SIGNOFF OPEN` (clocks) | `signoff`, r29; r24, commit 2def2c0 |
 
 Rows that name r24 or r25 come from the layout of the RTL before the
 repairs (commit 008fa5e and earlier): r24 is the release run of commit
@@ -127,7 +123,7 @@ counts as a mismatch.
 | signoff/ | the sign-off configuration, the specification's limits and the pending list |
 | doc/ | specification, interface, integration notes, test guide, design review |
 | runs/ | the runs table, run records and the layout picture |
-| views/ | the LEF abstract and the Liberty timing models at SS, TT and FF, generated by `make handoff` (one session a corner) from run r28's final database, the first layout of the current RTL (commit 5cae96e's flow results), which is not signed off; against r22 to r25's abstract, 415 of 506 pins moved along their edges within their regions. Release 1.0 (commit 2def2c0) holds r23's Liberty models and r22's abstract |
+| views/ | the LEF abstract and the Liberty timing models at SS, TT and FF, generated by `make handoff` (one session a corner) from run r29's final database, the signed-off layout of the current RTL; the sign-off's rebuilt check compares them with the views it builds again. Against r22 to r25's abstract, 415 of 506 pins moved along their edges within their regions. Release 1.0 (commit 2def2c0) holds r23's Liberty models and r22's abstract |
 
 ## Own checks
 
@@ -170,23 +166,14 @@ of 310.265 x 371.518 um that 53% gave before the names were kept.
 
 signoff/pending lists each miss with its figure. In short:
 
-- The current RTL's layout, r28, is not signed off. Its final database
-  misses setup at SS by 11.3 ps on an all-SLVT path that crosses the die
-  (u_mq_decoder candidate[1][38] to u_refine_context complete_word[26]),
-  which flavour swaps cannot mend, and 22 clock-leaf buffer inputs on
-  clknet_6_52 and clknet_6_50 exceed the 320 ps slew limit at SS (worst
-  384.0 ps): the tree builder put no wire buffer on those two level-6 nets,
-  and the tree stage judges slew on the placement estimate only. Both need
-  a new run from the tree stage. The flow at commit c3c43f1 makes both
-  changes: the tree stage's hook buffers clock wires longer than 100 um
-  (repair_clock_nets; on r28's tree 18 buffers on 17 nets took those inputs
-  to 129 ps, placement estimate), and the timing ECO repairs setup to a
-  30 ps margin (r28's repair reached +7.7 ps, and the full reroute gave
-  -24.5 ps). No run of that flow has ended yet.
+- The sign-off margins of run r29 are thin: setup +1.7 ps at SS and hold
+  +2.0 ps at FF. The timing ECO's full reroute moved setup from +6.3 to
+  -7.9 ps, and flavour swaps won it back; a path that is already all SLVT
+  cannot be mended that way.
 - The port registers' branches (flow/port_clocks.tcl) load their tap nets:
-  11 of the 13 chains hang on clknet_2_3_0 in r28, which moved the tree's
-  latest leaf from +136.5 to +162.5 ps of the mean on the placement
-  estimate.
+  11 of the 13 chains hang on clknet_2_3_0 in r28 and r29, which moved the
+  tree's latest leaf from +136.5 to +162.5 ps of the mean on r28's
+  placement estimate.
 - The wire edit that the final ECO made on the r23 to r25 layout (one M3
   wire of net4539) is kept in eco/r25/wire_edits.tcl. It ran inside
   flow/eco_final.tcl at commit 008fa5e, and the current flow does not run
@@ -221,10 +208,11 @@ signoff/pending lists each miss with its figure. In short:
   page-read latency, 0.433, 0.455 and 0.459 at 20, and 0.081, 0.080 and
   0.075 at 150 to 200; other layouts may give less (`make text-rate`, record
   r30, RTL of commit 6cd0fd8; logbook-jbd specification, Text-region rate).
-- CI takes 17 to 22 minutes on this machine (commit 3936fbe: 1,242 s; commit 97873ca: 1,223 s; commit
-  e85df9c: 1,128 s; commit 2def2c0: 1,330 s while the release run's sign-off
-  ran beside it), about the aim of 20; it took 38 minutes on earlier
-  machines.
+- CI takes 17 to 22 minutes on this machine (commit 3936fbe: 1,242 s; commit
+  97873ca: 1,223 s; commit e85df9c: 1,128 s; commit 2def2c0: 1,330 s while
+  the release run's sign-off ran beside it), about the aim of 20; commit
+  d1d6fe7 took 1,962 s at low priority beside r29's sign-off, and it took
+  38 minutes on earlier machines.
 - Four mutants survive, and none can change an output: a stuck write enable on
   line buffer 2 (the strip cache's tag lookups read the old word, and the
   entry is rewritten in the next cycle); an inverted address bit of line
@@ -242,5 +230,9 @@ signoff/pending lists each miss with its figure. In short:
   synthesis took 4 h 35 min on a new machine (the tree 45 min, detailed
   route 57 min, the ECO with its full reroute 93 min), and r28's from the
   tree stage 3 h 31 min (the tree 28 min, detailed route 61 min, the ECO
-  with its full reroute and flavour swaps 78 min). Stage reuse lets a run
-  go on from its last stage in a later session.
+  with its full reroute and flavour swaps 78 min), and r29's from the tree
+  stage 3 h 6 min (the tree 23 min, detailed route 57 min, the ECO with its
+  full reroute and flavour swaps 68 min). r29's `make signoff`, with every
+  flow stage reused, took 2 h 25 min (the sign-off itself 128 min, the last
+  of it the routing check). Stage reuse lets a run go on from its last stage
+  in a later session.
