@@ -7,7 +7,8 @@ which you load and unload with the SoC's ATPG patterns, and its 24 SRAM macros
 are tested by a March C- memory BIST that firmware starts through the register
 port. The files that you need for patterns and for the power-on self-test are
 generated from the final database by ``make describe``. This guide explains
-them, with the figures of the final database of run r22.
+them, with the figures of the final database of run r29, the signed-off
+layout.
 
 Scan
 ====
@@ -16,7 +17,7 @@ Chains
 ------
 
 Every flop of the block is a mux-D scan flop (SDFH) except the reset
-synchronizer stages. In run r22 that is 15,602 flops, stitched by placement
+synchronizer stages. In run r29 that is 15,605 flops, stitched by placement
 into 12 chains from scan_in[i] to scan_out[i]. Every chain begins and ends on
 clk_core, the clock that times the scan ports. The 87 flops of clk_reg sit in
 the middle of chain 0, between two lockup latches.
@@ -34,12 +35,12 @@ the middle of chain 0, between two lockup latches.
      - clk_core 606, clk_reg 87, clk_core 607
      - 2
      - no
-   * - 1 to 4 and 6 to 10
+   * - 1, 3, 5, 6, 8 and 10
      - 1,300 each
      - clk_core
      - none
      - no
-   * - 5 and 11
+   * - 2, 4, 7, 9 and 11
      - 1,301 each
      - clk_core
      - none
@@ -50,7 +51,7 @@ therefore captures the bit that you shift in at scan_in, inverted once for
 each flop ahead of it and for each inverter on the way, and a chain of odd
 length returns its stream inverted. The order files give this inversion for
 every flop, and your patterns must apply it. The scan shift simulation of run
-r22 shifted a pattern through every chain of the final netlist and saw the
+r29 shifted a pattern through every chain of the final netlist and saw the
 lengths and inversions of the table.
 
 The lockup latches are DLLx1 cells, transparent while their clock is low.
@@ -201,7 +202,7 @@ whole algorithm in order.
    * - run as BIST_CYCLES reads it
      - 1 start + 1 clear + 20,480 march + 4 drain = 20,486
    * - run as the testbench sees it, from the register write to done
-     - 20,490 (run r22)
+     - 20,490 (run r29)
    * - power-on self-test budget
      - 45,000
 
@@ -261,7 +262,7 @@ Gate-level run
 
 The gate-level BIST run is part of the sign-off's gatesim check, which runs
 the testbench's bist test on the final, routed netlist from three random
-initial states and from all ones. Run r22 passed it. Every start gave
+initial states and from all ones. Run r29 passed it. Every start gave
 BIST_CYCLES 20,486, 20,490 cycles seen by the testbench and every flag clear.
 The macros in that simulation are the project's overwrite models, not
 silicon.
@@ -339,12 +340,6 @@ BIST_CYCLES the RTL does not give (tests/cases/bist_bad).
 Limits
 ======
 
-Run r22 is not signed off. One of its misses concerns test:
-
-- Hold misses by 11.3 ps at SS and TT (5 endpoints) and 11.4 ps at FF (12
-  endpoints) on scan inputs, in every mode, worst from the Huffman table
-  macro's collar register to the Huffman decoder's table data. Shift is
-  therefore not guaranteed at any corner until these paths are repaired.
-
-The test_mode net is buffered since run r15; none of the 34 pins of r22
-over the slew limit at SS is a clock gate's test-enable pin.
+Run r29 is signed off (SIGNOFF PASS): hold passes in shift mode at SS, TT
+and FF (+2.0 ps at FF at worst), and no pin is over the slew limit. The
+test_mode net is buffered since run r15.
