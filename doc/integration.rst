@@ -10,16 +10,11 @@ its firmware and its floorplan must provide. The ports and registers are
 specified in *logbook-jbd interface*, and scan and memory BIST in
 *logbook-jbd test guide*.
 
-Figures measured on a layout name their run. Run r29 is the layout of the
-current RTL (the repairs of commit 6cd0fd8), and the views in views/ are its
-own; the whole sign-off of commit d1d6fe7 on it gave SIGNOFF PASS. Run r24,
-the release run of release 1.0 (SIGNOFF OPEN), is the layout of the RTL
-before the repairs; some figures below are still those of runs r12 or r24,
-and say so. The current layout has 415 of the 506 pins moved along their
-edges against the abstract of runs r22 to r25 (up to 90.9 um,
-pm_rdata[118]), each within its region, so the spans below, which are
-r22's, are not r29's. The paths that touch the SRAM macros rest on their
-typical-only timing views, so figures that depend on them are estimates.
+Figures measured on a layout name their run. Run r29 is the layout that is
+handed off: the views in views/ are written from its final database, and the
+whole sign-off of commit d1d6fe7 on it gave SIGNOFF PASS. The paths that
+touch the SRAM macros rest on their typical-only timing views, so figures
+that depend on them are estimates.
 
 Outline and pins
 ================
@@ -27,14 +22,12 @@ Outline and pins
 The block is a rectangle 311.478 um wide and 372.974 um high
 (116,172 um\ :sup:`2`, aspect 1.197). This is the outline that 53% starting
 utilization gives with the synthesis that keeps every register's name, and it
-does not change from now on. The layouts up to run r12 were built at the
-first freeze outline of 310.265 um by 371.518 um, so their abstract is
-1.213 um narrower and 1.456 um lower.
+is fixed.
 
-Pins are placed by the flow within a region of their edge. Their order within
-the region follows the placement, so the spans below are those of run r22 and
-can move within the region in a later run. Coordinates are from the block's
-lower-left corner.
+Pins are placed by the flow within a region of their edge, in an order that
+follows the placement. The spans below are those of run r29, the abstract in
+views/jbd_top.lef, and a later layout can move pins within their regions.
+Coordinates are from the block's lower-left corner.
 
 .. list-table::
    :header-rows: 1
@@ -45,13 +38,13 @@ lower-left corner.
      - Pins
      - Layer
      - Region
-     - Span in run r22
+     - Span in run r29
    * - north
      - page-memory port (``pm_*``)
      - 318
      - M5
      - whole edge
-     - x = 16.5 to 158.6 um
+     - x = 78.5 to 190.8 um
    * - west
      - code stream (``cs_*``)
      - 75
@@ -63,7 +56,7 @@ lower-left corner.
      - 83
      - M5
      - western 45% of the edge
-     - x = 130.7 to 140.0 um
+     - x = 130.4 to 140.0 um
    * - east
      - clk_core
      - 1
@@ -75,25 +68,26 @@ lower-left corner.
      - 13
      - M4
      - whole edge
-     - y = 0.8 to 9.5 um
+     - y = 0.8 to 8.3 um
    * - east
      - scan_out[11:0]
      - 12
      - M4
      - whole edge
-     - y = 118.5 to 156.4 um
+     - y = 111.6 to 128.0 um
    * - east
      - test_mode, rst_core_n
      - 2
      - M4
      - whole edge
-     - y = 189.5 to 192.8 um
+     - y = 194.8 to 194.9 um
 
 Abstract
 --------
 
-The abstract below was written from run r22's final database by OpenROAD
-(``write_abstract_lef -bloat_occupied_layers``); it is views/jbd_top.lef.
+The abstract is views/jbd_top.lef. ``make handoff`` writes it from run r29's
+final database with OpenROAD (``write_abstract_lef -bloat_occupied_layers``)
+and adds the M8 straps to the supply pins.
 
 .. list-table::
    :header-rows: 1
@@ -105,11 +99,14 @@ The abstract below was written from run r22's final database by OpenROAD
      - 504, each 0.024 um wide and 0.084 um deep at the edge, on M4 (west and
        east) and M5 (north and south)
    * - supply pins
-     - VDD as 47 and VSS as 48 straps on M9, 0.5 um wide, alternating, each
-       net every 6.48 um, from y = 2.1 um to 370.8 um; the M8 straps
-       (0.08 um wide) are pin shapes of the same nets
+     - VDD as 47 and VSS as 48 vertical straps on M9, 0.5 um wide,
+       alternating from x = 2.8 um (VSS) to 307.9 um, each net every
+       6.48 um, from y = 2.1 um to 370.8 um. The horizontal M8 straps,
+       0.08 um wide with each net every 11.34 um and broken at the macros,
+       are pin shapes of the same nets (155 shapes of VDD and 156 of VSS)
    * - obstructions
-     - the whole block on M1 to M9
+     - the whole block on M1 to M9 and on the six threshold-voltage implant
+       layers
    * - routing inside
      - signals on M2 to M7, the supply mesh on M8 and M9
 
@@ -153,7 +150,7 @@ and each other macro at 1.5 mW (the whole sign-off of commit d1d6fe7;
 static, with ideal supplies on the M9 pins: 47 shapes of VDD and 48 of
 VSS). The macros' power is only what their views and those figures
 state, so the drop is an estimate. The supply stacks have at most two cuts
-a level. Four instances take about 539 mW on that workload at TT (run r24).
+a level. Four instances take about 532 mW on that workload at SS (run r29).
 
 Clocks
 ======
@@ -188,39 +185,31 @@ clock pins are these:
 
    * - Clock
      - Corner
-     - Run r29: least, mean, most (ps)
-     - Run r24: least, mean, most (ps)
+     - Least, mean, most (ps)
    * - clk_core
      - SS
      - 413.6, 478.5, 599.9
-     - 372.2, 435.6, 528.7
    * - clk_core
      - TT
      - 313.0, 369.9, 477.9
-     - 285.6, 339.3, 425.2
    * - clk_core
      - FF
      - 258.8, 311.4, 413.7
-     - 239.6, 287.6, 370.7
    * - clk_reg
      - SS
      - 114.9, 117.6, 121.3
-     - 84.0, 88.8, 98.6
    * - clk_reg
      - TT
      - 86.7, 88.9, 91.8
-     - 60.7, 65.4, 74.3
    * - clk_reg
      - FF
      - 71.7, 73.7, 76.5
-     - 48.9, 53.7, 62.1
 
-Both columns come from the clock report (``make clock-report``, part of
-``make signoff``) on the hand-off's extracted SPEF of each corner, one corner
-a session: run r29 is the current layout (15,527 clk_core and 91 clk_reg
-register clock pins), run r24 the layout of the RTL before the repairs
-(15,521 and 91). The macros' clock pins average 496.2 ps at SS, 388.1 ps at
-TT and 330.0 ps at FF in run r29 (465.6, 368.9 and 316.6 ps in run r24).
+The figures come from the clock report (``make clock-report``, part of
+``make signoff``) on run r29's extracted SPEF of each corner, one corner a
+session, over 15,527 clk_core and 91 clk_reg register clock pins. The
+macros' clock pins average 496.2 ps at SS, 388.1 ps at TT and 330.0 ps at
+FF.
 
 The port budgets below count from the mean clock arrival at the block's
 clk_core registers, which is 444.2 ps after the clk_core pin at SS, 344.2 ps
@@ -369,7 +358,7 @@ Four instances
      - started in each instance by its own register write, and all four can run
        at once
    * - power
-     - 539 mW on the workload at TT (run r24)
+     - 532 mW on the workload at SS (run r29)
 
 Firmware sequence
 =================
@@ -463,8 +452,8 @@ Known limits
        Content that keeps one context bank pair busy, for example any noisy
        row under a blank row with GBTEMPLATE 1, can miss it, and the stall
        bound allows up to about 28,800 cycles.
-     - testbench workload (runs r08 and r12), *logbook-jbd specification*,
-       Stall bound
+     - testbench workload in the sign-off of run r29, *logbook-jbd
+       specification*, Stall bound
    * - text-region rate
      - One row segment (up to 64 pixels of one symbol row) a cycle is not
        reached at any page-read latency. At the ports, the lowest of 24 runs

@@ -413,9 +413,9 @@ The unit simulation of the decision path gives these counts for one line:
 These unit counts were taken with the earlier write-back buffer of 12 entries
 and two unregistered drains, and they are kept to compare the line types. The
 testbench's workload run gives the figure for the design as built: 14,436
-cycles for its slowest line (run r08), a noise line under two equal rows, whose
-contexts reach only bank pairs 0 and 3 because the two row terms of the pair
-hash cancel. That leaves 16,000 - 14,436 = 1,564 cycles for gaps in the code
+cycles for its slowest line (the bench in the sign-off of run r29), a noise
+line under two equal rows, whose contexts reach only bank pairs 0 and 3
+because the two row terms of the pair hash cancel. That leaves 16,000 - 14,436 = 1,564 cycles for gaps in the code
 stream. With drains chosen for only four lanes of two banks, against the pair read
 while choosing, the same line took 15,839 cycles (run r08). The last
 line took 6,484 stalls. The 16,000-cycle limit is therefore not guaranteed for
@@ -866,9 +866,6 @@ takes as coordinates:
      - 1.197
    * - utilization at the start of placement
      - 53.5%
-
-Runs r08 to r12 were built before the synthesis kept the names, with the
-smaller outline of 310.265 um by 371.518 um that 53% gave then.
 
 .. list-table::
    :header-rows: 1

@@ -342,4 +342,4 @@ Limits
 
 Run r29 is signed off (SIGNOFF PASS): hold passes in shift mode at SS, TT
 and FF (+2.0 ps at FF at worst), and no pin is over the slew limit. The
-test_mode net is buffered since run r15.
+test_mode net is buffered.

@@ -11,71 +11,45 @@ colorant plane.
 ![Routed layout](runs/images/jbd_routed.png)
 
 The picture is the final layout of run r29 (`make flow-image
-FLOW_IMAGE_STAGE=6_final`) on the RTL of commit 6cd0fd8: context banks in
-the south band with their drain and port registers in the channels between
-them, auxiliary banks in the centre, line buffers and symbol store in the
-north under the page port; M2 to M7 signal wires over the standard-cell
-area.
+FLOW_IMAGE_STAGE=6_final`): context banks in the south band with their drain
+and port registers in the channels between them, auxiliary banks in the
+centre, line buffers and symbol store in the north under the page port; M2
+to M7 signal wires over the standard-cell area.
 
-**The block is signed off: `SIGNOFF PASS` on run r29.** Two targets that the
-sign-off does not judge stay listed as misses (signoff/pending, Open items
-below): the text-region rate and the line-cycle limit for all content.
-Commit 6cd0fd8 mends two faults found at the ports after the layout: the
-SLTP bit of a refinement region with GRTEMPLATE 1 and TPGRON was decoded in
-the context of reference pixel (x+1, y) instead of (x, y), and a register
-write acknowledged just after rst_core_n fell could be lost. Each has a
-testbench run that fails before the mend (refinement_typical, reset_access).
+**The block is signed off.** The whole sign-off of commit d1d6fe7 on run r29
+(`make signoff SIGNOFF_ARGS=--record`) gave `SIGNOFF PASS`: 28 checks pass,
+and lock, frozen, antenna, levels, faults and record do not apply. Lock does
+not apply in the clean clone that the run used, and `signoff lock` passes on
+its own. Two targets that the sign-off does not judge are listed as misses in
+signoff/pending and under Open items: the text-region rate and the
+line-cycle limit for all content.
 
-Run r29 (runs/r29_clock_wires_eco_margin.rst) laid that RTL out to the GDS
-from the tree stage on r26's placement. Its tree stage gives the page port's
-late clock leaves a last branch of their own from higher in the tree
-(flow/port_clocks.tcl) and buffers clock wires longer than 100 um
-(repair_clock_nets), and its timing ECO repairs setup to a 30 ps margin. The
-port registers lie within 23.5 ps of the clk_core registers' mean at FF
-after the final ECO (the sign-off allows 55.6 ps), no pin exceeds the slew
-limit, and the flow's own timing on the final database is setup +1.7 ps at
-SS and hold +2.0 ps at FF. The whole sign-off of commit d1d6fe7 on that
-database (`make signoff SIGNOFF_ARGS=--record`) gave `SIGNOFF PASS`: 28
-checks passed, and lock (not applicable in the clean clone that the run
-used; `signoff lock` passes on its own), frozen, antenna, levels, faults and
-record did not apply. The
-static IR drop at SS is 4.45 mV on VDD and 7.33 mV on VSS (0.71% and 1.16%
-of 0.63 V).
-
-The layout and sign-off figures below that name r24 or r25 belong to the
-RTL before the repairs (commit 008fa5e); release 1.0 (commit 2def2c0, run
-r24) gave `SIGNOFF OPEN` on one port register clocked 57.0 ps from the mean
-at FF.
+Run r29 (runs/r29_clock_wires_eco_margin.rst) is the layout of the RTL of
+commit 6cd0fd8, and views/ holds its abstract and timing models. Figures in
+the table come from that sign-off (runs/signoff.csv) unless the row names
+another source. runs/runs.rst lists every run and its record.
 
 ## Targets and results
 
 | Target | Requirement | Result | Source |
 |---|---|---|---|
-| Function | every supported segment decodes as T.88 | 12 of 12 bench runs pass (16 items), refinement_typical and reset_access among them | `make bench`, commit 6cd0fd8 |
-| Line cycles | at most 16,000 per 14,400-pixel line | 14,436 (workload run); not guaranteed for content that keeps one context bank pair busy | bench workload, r08 |
-| Memory BIST | March C- on 24 macros within 45,000 cycles, flags readable | 20,490 cycles, all 24 flags clear | bench bist, r08 |
-| Coverage | 90% of lines and branches | lines 96.2%, branches 94.6% | `make coverage`, r08 |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 90%; 4 survivors that change no output | `make mutants`, r08 |
-| Cells | planned size 133,072 (first estimate about 50,000) | 133,072 with the synthesis that keeps register names (r13, CI of commit f44506a); 128,679 at synthesis of the frozen RTL before it (r08) | r13, `scripts/count_units.py` |
-| Placed timing | func WNS no worse than -56 ps at SS with OCV, 33 ps uncertainty, ideal clocks | func -39.2 ps (TNS -1.38 ns), bist -22.0 ps, shift met | r08 |
-| Core clock | 900 MHz at SS and FF with OCV in func, bist and shift | current RTL, sign-off of r29: met, setup +1.7 ps at SS in func and bist (+99.5 ps at TT, +154.3 ps at FF), hold +6.6 ps at SS, +4.4 ps at TT and +2.0 ps at FF (worst of every mode); the flow's own extraction agrees (setup +1.7 ps at SS, hold +2.0 ps at FF). r28 before it: setup -19.6 ps at SS in the sign-off's reading. RTL before the repairs: met, sign-off of r24 setup +4.9 ps at SS, hold +1.2 ps at FF; r22: setup -49.0 ps; r12: setup -95.5 ps | `signoff`, r29; r24 |
-| Register clock and crossings | 250 MHz; crossings bounded at 1.111 ns, each with a listed scheme | met at placement (r05); the crossings and structure checks pass on the placed frozen RTL | `signoff run --only crossings,structure`, r08 database |
-| Clock tree | macros joined to the register tree, trunk designed for the die; port registers within 5% of the period of the mean | current RTL, r29: BUFx12f with clock wires on M5, a buffer chain for each macro, clock wires over 100 um buffered in the tree stage, and the port registers' late leaves on branches of their own from higher in the tree; routed and extracted, clk_core registers 413.6 to 599.9 ps at SS (mean 478.5), 258.8 to 413.7 ps at FF (mean 311.4), macros mean 496.2 ps at SS, clk_reg 114.9 to 121.3 ps at SS; port registers within 23.5 ps of the mean at FF in the final ECO's reading (limit 55.6 ps); no clock pin over the slew limit (r28: 22 clock-leaf inputs up to 405.3 ps at FF). RTL before the repairs: r24 `SIGNOFF OPEN` on a port register at 57.0 ps at FF, r25 44.8 ps | `make clock-report` and `signoff`, r29; r24 and r25 |
-| Outline | die fixed at RTL freeze, 116,100 to 116,250 um2, 53% starting utilization | die 311.478 x 372.974 um (116,172 um2), aspect 1.197, 53.51% at global placement (CI of commit 1f54d0a, r15); r08 to r12 have 310.265 x 371.518 um | `scripts/check_floorplan.tcl`, CI |
+| Function | every supported segment decodes as T.88 | bench 16 of 16 items on the RTL, gatesim 24 of 24 on the final netlist | `signoff`, r29 |
+| Line cycles | at most 16,000 per 14,400-pixel line | 14,436 on the workload; not guaranteed for content that keeps one context bank pair busy | `signoff` bench, r29 |
+| Memory BIST | March C- on 24 macros within 45,000 cycles, flags readable | 20,490 cycles, all 24 flags clear | `signoff` bench, r29 |
+| Coverage | 90% of lines and branches | lines 96.2%, branches 94.8% | `signoff`, r29 |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 90.0%; 4 survivors that change no output | `signoff`, r29 |
+| Cells | planned size 133,072 (first estimate about 50,000) | 133,709 at synthesis, 151,711 standard cells in the final database | `signoff` size and placement, r29 |
+| Core clock | 900 MHz at SS and FF with OCV in func, bist and shift | met: setup +1.7 ps at SS in func and bist (+99.5 ps at TT, +154.3 ps at FF), hold +6.6 ps at SS, +4.4 ps at TT and +2.0 ps at FF (worst of every mode) | `signoff` slack, r29 |
+| Register clock and crossings | 250 MHz; crossings bounded at 1.111 ns, each with a listed scheme | met in every mode and corner; the crossings check passes on 85 crossings | `signoff` slack and crossings, r29 |
+| Port budgets | pm_ 720 ps, cs_ 500 ps, reg_ 2.0 ns each way; port registers within 5% of the period of the mean | met; every port register within the 55.6 ps of the mean that the clocks check allows, at every corner (the final ECO read 23.5 ps at FF at most) | `signoff` slack and clocks, r29 |
+| Clock tree | macros joined to the register tree, trunk designed for the die | BUFx12f with clock wires on M5, a buffer chain for each macro, clock wires over 100 um buffered, the port registers' late leaves on branches of their own; clk_core registers 413.6 to 599.9 ps at SS (mean 478.5), 258.8 to 413.7 ps at FF (mean 311.4), macros 496.2 ps at SS on average, clk_reg 114.9 to 121.3 ps at SS; no clock pin over the slew limit | `make clock-report` and `signoff` clocks, r29 |
+| Outline | rectangle of aspect 1.0 to 1.3 at 53% starting utilization, fixed at RTL freeze | die 311.478 x 372.974 um (116,172 um2), aspect 1.197, 53.51% at global placement | `scripts/check_floorplan.tcl`, CI |
 | Pin sides | page port north, code stream west, register port and interrupts south | as planned | `scripts/check_floorplan.tcl`, CI |
-| Scan | 12 chains within 2% of their mean | 12 chains of 1,300 and 1,301 flops (15,605 scan flops), 0.04% off the mean, in the final database; every chain shifts in the final netlist | `make own-checks`, r29 |
-| Vt mix | SLVT at most 32% of cells | current RTL: 16.99% of 151,711 standard cells in r29's final database (R 104,688, L 21,247, SL 25,776); RTL before the repairs: 15.09% | `scripts/check_vt_mix.tcl`, r29 and r24 |
-| Routing | no overflow, signals on M2 to M7 | current RTL, r29: global route without overflow (19.12% used), detailed route converged to 0 violations after 6 passes and the ECO's full reroute after 8; the sign-off's routing, drc and lvs checks pass | flow logs and `signoff`, r29 |
-| Power | mesh on M8 and M9, IR drop within 2% at SS (12.6 mV at 0.63 V) | mesh on M8 and M9 with two-cut via stacks; current RTL, r29 at SS (0.63 V supply, 133 mW on the workload): VDD 4.45 mV (0.71%), VSS 7.33 mV (1.16%), static with ideal supplies on the M9 pins, macro power from the specification's figures | `signoff` (its ir check, and `signoff run --only ir` alike), r29, commit d1d6fe7 |
-| Sign-off | SIGNOFF PASS in func, shift and bist at SS, TT and FF | current RTL: `SIGNOFF PASS` on r29 (commit d1d6fe7, `make signoff SIGNOFF_ARGS=--record`): 28 checks pass (slack 54 of 54, electrical 19 of 19, clocks 24 of 24, routing, drc, lvs, ir, bench, gatesim, equiv and the rest); lock, frozen, antenna, levels, faults and record do not apply. r28 failed slack and electrical. RTL before the repairs: r24 `SIGNOFF OPEN` (clocks) | `signoff`, r29; r24, commit 2def2c0 |
-
-Rows that name r24 or r25 come from the layout of the RTL before the
-repairs (commit 008fa5e and earlier): r24 is the release run of commit
-2def2c0 (runs/r24_final_eco_release.rst) on r23's flow, r25 the whole flow
-again (runs/r25_port_register_chains.rst). Rows that name r08 or r13 come
-from the flow of their time through placement or synthesis, and r05 or r07
-from the trial netlist of commit 059de2d. runs/runs.rst lists every run and
-its record.
+| Scan | 12 chains within 2% of their mean, shift at 100 MHz | 12 chains of 1,300 and 1,301 flops (15,605 scan flops), 0.04% off the mean; every chain shifts in the final netlist; shift mode met | `make own-checks` and `signoff`, r29 |
+| Vt mix | SLVT at most 32% of cells | 16.99% of 151,711 standard cells (R 104,688, L 21,247, SL 25,776) | `scripts/check_vt_mix.tcl`, r29 |
+| Routing | no overflow, signals on M1 to M7 | signals on M2 to M7; global route without overflow (19.12% used); detailed route 0 violations; routing, drc and lvs pass | flow logs and `signoff`, r29 |
+| Power | mesh on M8 and M9, IR drop within 2% at SS (12.6 mV at 0.63 V) | mesh on M8 and M9 with two-cut via stacks; 133 mW on the workload at SS; VDD 4.45 mV (0.71%), VSS 7.33 mV (1.16%), static with ideal supplies on the M9 pins, macro power from the specification's figures | `signoff` ir, r29 |
+| Sign-off | SIGNOFF PASS in func, shift and bist at SS, TT and FF | `SIGNOFF PASS`: slack 54 of 54, electrical 19 of 19, clocks 24 of 24, and the other checks that apply | `signoff`, r29, commit d1d6fe7 |
 
 ## Using the repository
 
@@ -123,7 +97,8 @@ counts as a mismatch.
 | signoff/ | the sign-off configuration, the specification's limits and the pending list |
 | doc/ | specification, interface, integration notes, test guide, design review |
 | runs/ | the runs table, run records and the layout picture |
-| views/ | the LEF abstract and the Liberty timing models at SS, TT and FF, generated by `make handoff` (one session a corner) from run r29's final database, the signed-off layout of the current RTL; the sign-off's rebuilt check compares them with the views it builds again. Against r22 to r25's abstract, 415 of 506 pins moved along their edges within their regions. Release 1.0 (commit 2def2c0) holds r23's Liberty models and r22's abstract |
+| eco/ | the final ECO's wire-edit list of an earlier layout (r23 to r25), kept as the example of the edit format that flow/eco_final.tcl takes; the current flow runs no wire edit |
+| views/ | the LEF abstract and the Liberty timing models at SS, TT and FF of run r29's final database, generated by `make handoff` (one session a corner); the sign-off's rebuilt check compares them with the views that it builds again |
 
 ## Own checks
 
@@ -152,55 +127,20 @@ no partition whose views could differ from the flat netlist.
 ## RTL freeze
 
 The RTL is frozen at commit 62f0de7 (logbook-jbd specification, RTL freeze).
-Commit 6cd0fd8 changes it after freeze to mend two faults, each shown by a
-testbench run that fails before the mend. After freeze an RTL change needs a
-reason from a report, a review or a failing test. The outline is fixed at a
-die of 311.478 x 372.974 um (116,172 um2; core 2.052, 2.160 to 309.474,
-370.710 um, aspect 1.197), the 53% starting utilization of the synthesis that
-keeps every register's RTL name (commit 6537dbb, r13). The flow takes it as
-coordinates, and `scripts/check_floorplan.tcl` holds the database to them
-(53.51% at global placement in CI). Runs r08 to r12 have the smaller outline
-of 310.265 x 371.518 um that 53% gave before the names were kept.
+The layout is built from the RTL of commit 6cd0fd8, which mends two faults
+after freeze, each with a testbench run that fails without the mend
+(refinement_typical, reset_access). Any further RTL change needs a reason
+from a report, a review or a failing test. The outline is fixed at a die of
+311.478 x 372.974 um (116,172 um2; core 2.052, 2.160 to 309.474, 370.710 um,
+aspect 1.197), the 53% starting utilization of the synthesis that keeps
+every register's RTL name. The flow takes it as coordinates, and
+`scripts/check_floorplan.tcl` holds the database to them (53.51% at global
+placement in CI).
 
 ## Open items
 
 signoff/pending lists each miss with its figure. In short:
 
-- The sign-off margins of run r29 are thin: setup +1.7 ps at SS and hold
-  +2.0 ps at FF. The timing ECO's full reroute moved setup from +6.3 to
-  -7.9 ps, and flavour swaps won it back; a path that is already all SLVT
-  cannot be mended that way.
-- The port registers' branches (flow/port_clocks.tcl) load their tap nets:
-  11 of the 13 chains hang on clknet_2_3_0 in r28 and r29, which moved the
-  tree's latest leaf from +136.5 to +162.5 ps of the mean on r28's
-  placement estimate.
-- The wire edit that the final ECO made on the r23 to r25 layout (one M3
-  wire of net4539) is kept in eco/r25/wire_edits.tcl. It ran inside
-  flow/eco_final.tcl at commit 008fa5e, and the current flow does not run
-  it. The flow has no incremental reroute of a few nets: the router in a
-  new process reroutes the whole die (r23: 46.5 min, 40.4 GB), which is why
-  the final fixes are flavours and metal only.
-- The read data's stability across a core reset rests on the bridge's
-  structure (the answer is loaded only with the acknowledge's rise and never
-  while it is high). The testbench has no delays, so it cannot show a
-  sampling hazard, and reset_access checks only the values that reads return.
-- The M8 strap ends at macro halos sit 75 nm from same-net stack pads
-  (M8.S.5 wants 80 nm from the strap's 80 nm end edge); the final ECO joins
-  them, but flow/pdn.tcl still makes them.
-- The clock gates' enable paths start the tree's repair at -232 ps (r23),
-  since the gates' clock pins arrive about 200 ps before their registers.
-- The gated registers' clock slew of 108 ps in r15's tree estimate is one
-  flop 117 um from its leaf buffer (57.9 ps at SS once routed and
-  extracted). The ECO gives such a clock pin a buffer of its own; the tree
-  itself still leaves it there.
-- The planned size in the specification (logbook-jbd specification, Cells)
-  is the measured 133,072 cells, 2.7 times the first estimate of 50,000. It
-  is within the size check's 1.5 times the ceiling of 100,000.
-- The 16,000-cycle line limit holds for the measured content (14,436 cycles)
-  but not for all content. Content that keeps one context bank pair busy, for
-  example any noisy row under a blank row with GBTEMPLATE 1, can miss it, and
-  the stall bound allows up to about 28,800 cycles (logbook-jbd
-  specification, Stall bound).
 - Text regions do not reach one row segment a cycle at any page-read
   latency. At the ports, the lowest of 24 runs (two line layouts, 12 random
   glyph sets each) for glyphs 30 high arithmetic, 60 high arithmetic and 30
@@ -208,11 +148,37 @@ signoff/pending lists each miss with its figure. In short:
   page-read latency, 0.433, 0.455 and 0.459 at 20, and 0.081, 0.080 and
   0.075 at 150 to 200; other layouts may give less (`make text-rate`, record
   r30, RTL of commit 6cd0fd8; logbook-jbd specification, Text-region rate).
-- CI takes 17 to 22 minutes on this machine (commit 3936fbe: 1,242 s; commit
-  97873ca: 1,223 s; commit e85df9c: 1,128 s; commit 2def2c0: 1,330 s while
-  the release run's sign-off ran beside it), about the aim of 20; commit
-  d1d6fe7 took 1,962 s at low priority beside r29's sign-off, and it took
-  38 minutes on earlier machines.
+- The 16,000-cycle line limit holds for the measured content (14,436 cycles)
+  but not for all content. Content that keeps one context bank pair busy, for
+  example any noisy row under a blank row with GBTEMPLATE 1, can miss it, and
+  the stall bound allows up to about 28,800 cycles (logbook-jbd
+  specification, Stall bound).
+- The sign-off margins are thin: setup +1.7 ps at SS and hold +2.0 ps at FF
+  (r29). The timing ECO's full reroute costs setup (-14.2 ps in r29), and
+  the last repairs after it are threshold-flavour swaps, which cannot mend a
+  path that is already all SLVT. The flow has no sizing ECO that reroutes
+  only the nets it touches: the router in a new process reroutes the whole
+  die (56 min and 37.8 GB in r29).
+- The port registers' branches load their tap nets: in r29, 11 of the 13
+  branch chains hang on clknet_2_3_0 and 2 on clknet_1_1_1, which delays the
+  other leaves under those nets.
+- The read data's stability across a core reset rests on the bridge's
+  structure (the answer is loaded only with the acknowledge's rise and never
+  while it is high). The testbench has no delays, so it cannot show a
+  sampling hazard, and reset_access checks only the values that reads return.
+- The M8 strap ends at macro halos sit 75 nm from same-net stack pads
+  (M8.S.5 wants 80 nm from the strap's 80 nm end edge). The final ECO joins
+  them, but flow/pdn.tcl still makes them.
+- The clock gates' enable paths start the tree's setup repair at -213.3 ps
+  (r29, u_symbol_path/u_store_clock_gate), since the gates' clock pins
+  arrive about 200 ps before their registers.
+- The tree builder leaves a gated register far from its leaf buffer where
+  the placement put it. The timing ECO gives such a clock pin a buffer of
+  its own (flow/clock_leaf.tcl).
+- The block has 133,709 cells at synthesis, 2.7 times the first estimate of
+  50,000 and within the size check's 1.5 times the ceiling of 100,000. The
+  specification's planned size (logbook-jbd specification, Cells) is the
+  133,072 of the frozen RTL.
 - Four mutants survive, and none can change an output: a stuck write enable on
   line buffer 2 (the strip cache's tag lookups read the old word, and the
   entry is rewritten in the next cycle); an inverted address bit of line
@@ -221,18 +187,11 @@ signoff/pending lists each miss with its figure. In short:
   (loaded before every use); and the abort term of the write-back entries'
   bank field (an entry's bank is read only while the entry is valid, and abort
   clears the valid bits).
-- A whole `make signoff` from a clean checkout takes about 6 hours on this
-  machine, at the limit of the aim: the stages from the RTL to the GDS took
-  3 h 38 min in r23 (detailed route 51 min, the ECO with its full reroute
-  and the flavour ECO 68 min), the final ECO 9 min and its GDS 11 min in
-  r24; the release run, with every flow stage reused, took 2 h 37 min (the sign-off itself 126 min) for
-  the own checks, clock report, views and sign-off. r25's flow from
-  synthesis took 4 h 35 min on a new machine (the tree 45 min, detailed
-  route 57 min, the ECO with its full reroute 93 min), and r28's from the
-  tree stage 3 h 31 min (the tree 28 min, detailed route 61 min, the ECO
-  with its full reroute and flavour swaps 78 min), and r29's from the tree
-  stage 3 h 6 min (the tree 23 min, detailed route 57 min, the ECO with its
-  full reroute and flavour swaps 68 min). r29's `make signoff`, with every
-  flow stage reused, took 2 h 25 min (the sign-off itself 128 min, the last
-  of it the routing check). Stage reuse lets a run go on from its last stage
-  in a later session.
+- CI takes about 22 minutes on this machine (1,338 s for commit 3549662),
+  against the aim of 20.
+- A whole `make signoff` from a clean checkout takes about 6 hours 15
+  minutes: synthesis to placement 44 min (r26), the tree to the GDS 3 h 6 min
+  (r29: the tree 23 min, detailed route 57 min, the timing ECO with its full
+  reroute and flavour swaps 68 min), and the own checks, clock report, views
+  and sign-off 2 h 25 min (r29, every flow stage reused). Stage reuse lets a
+  run go on from its last stage in a later session.
