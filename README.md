@@ -43,7 +43,7 @@ another source. runs/runs.rst lists every run and its record.
 | Register clock and crossings | 250 MHz; crossings bounded at 1.111 ns, each with a listed scheme | met in every mode and corner; the crossings check passes on 85 crossings | `signoff` slack and crossings, r29 |
 | Port budgets | pm_ 720 ps, cs_ 500 ps, reg_ 2.0 ns each way; port registers within 5% of the period of the mean | met; every port register within the 55.6 ps of the mean that the clocks check allows, at every corner (the final ECO read 23.5 ps at FF at most) | `signoff` slack and clocks, r29 |
 | Clock tree | macros joined to the register tree, trunk designed for the die | BUFx12f with clock wires on M5, a buffer chain for each macro, clock wires over 100 um buffered, the port registers' late leaves on branches of their own; clk_core registers 413.6 to 599.9 ps at SS (mean 478.5), 258.8 to 413.7 ps at FF (mean 311.4), macros 496.2 ps at SS on average, clk_reg 114.9 to 121.3 ps at SS; no clock pin over the slew limit | `make clock-report` and `signoff` clocks, r29 |
-| Outline | rectangle of aspect 1.0 to 1.3 at 53% starting utilization, fixed at RTL freeze | die 311.478 x 372.974 um (116,172 um2), aspect 1.197, 53.51% at global placement | `scripts/check_floorplan.tcl`, CI |
+| Outline | rectangle of aspect 1.0 to 1.3 at 53% starting utilization, fixed at RTL freeze | die 311.478 x 372.974 um (116,172 um2), aspect 1.197, 53.49% at global placement (CI of commit 8c309df) | `scripts/check_floorplan.tcl`, CI |
 | Pin sides | page port north, code stream west, register port and interrupts south | as planned | `scripts/check_floorplan.tcl`, CI |
 | Scan | 12 chains within 2% of their mean, shift at 100 MHz | 12 chains of 1,300 and 1,301 flops (15,605 scan flops), 0.04% off the mean; every chain shifts in the final netlist; shift mode met | `make own-checks` and `signoff`, r29 |
 | Vt mix | SLVT at most 32% of cells | 16.99% of 151,711 standard cells (R 104,688, L 21,247, SL 25,776) | `scripts/check_vt_mix.tcl`, r29 |
@@ -134,7 +134,7 @@ from a report, a review or a failing test. The outline is fixed at a die of
 311.478 x 372.974 um (116,172 um2; core 2.052, 2.160 to 309.474, 370.710 um,
 aspect 1.197), the 53% starting utilization of the synthesis that keeps
 every register's RTL name. The flow takes it as coordinates, and
-`scripts/check_floorplan.tcl` holds the database to them (53.51% at global
+`scripts/check_floorplan.tcl` holds the database to them (53.49% at global
 placement in CI).
 
 ## Open items
@@ -187,8 +187,8 @@ signoff/pending lists each miss with its figure. In short:
   (loaded before every use); and the abort term of the write-back entries'
   bank field (an entry's bank is read only while the entry is valid, and abort
   clears the valid bits).
-- CI takes about 22 minutes on this machine (1,338 s for commit 3549662),
-  against the aim of 20.
+- CI takes 17 to 22 minutes on this machine (1,338 s for commit 3549662,
+  1,054 s for commit 8c309df), about the aim of 20.
 - A whole `make signoff` from a clean checkout takes about 6 hours 15
   minutes: synthesis to placement 44 min (r26), the tree to the GDS 3 h 6 min
   (r29: the tree 23 min, detailed route 57 min, the timing ECO with its full
